@@ -1,0 +1,354 @@
+Symbol-rate estimator specification
+===================================
+
+The estimator finds the symbol rate of one coherent receiver from a snapshot of
+its samples. It captures a 2,048-sample dual-polarization record, forms lag
+products at four lags, measures the cyclic spectrum of each lag product on a
+grid of candidate frequencies and reports the frequency at which the lag-summed
+power peaks. The DSP carries one estimator per receiver. We harden it flat in
+ASAP7 as the level ``sre``, clocked at 1.125 GHz, with six SRAM macros and
+about 52,000 placed cells.
+
+The pins, registers and result message are specified in the interface note
+(doc/interface.rst). This document gives the function, the formats, the
+search, the pipeline and the physical plan.
+
+Units
+-----
+
+=================== ====================== ==========================================================
+Unit                Module                 Contents
+=================== ====================== ==========================================================
+Top                 ``sre``                unit instances, reset synchronizers, clock gates
+Ingress             ``sre_ingress``        sample registers, record alignment, capture write
+Capture memory      ``sre_capture_ram``    ``fakeram_256x128`` wrapper, one per polarization
+Lag unit            ``sre_lag``            capture read, rotating lines, conjugate products, rounding
+Bin engine          ``sre_engine``         NCO, 64-phase table, four rotators, eight accumulators
+Power unit          ``sre_power``          rounding to 14 bits, I² + Q², read-modify-write averaging
+Spectrum memory     ``sre_spectrum_ram``   ``fakeram7_256x32`` wrapper, one per lag
+Peak tracker        ``sre_peak``           lag sum, running maximum, peak bin and frequency
+Controller          ``sre_ctrl``           phases, passes, bin frequencies, start and abort
+Result port         ``sre_result``         result holding registers and the four-beat message
+Register port       ``sre_csr``            register file, start snapshot, result copy (``csr_clk``)
+Crossings           ``sre_cdc``            synchronizers of the handshake levels
+Wrappers            ``sre_clock_gate``,    ICG cell, two-flop synchronizer, reset synchronizer
+                    ``sre_sync``,
+                    ``sre_reset_sync``
+=================== ====================== ==========================================================
+
+``NUM_ENGINES`` (E) sets the number of bin engines. It is 6 by default and may
+be set from 4 to 8. E is the parameter that moves the size most, and it was
+chosen from the trial synthesis so that the placed design lands nearest 52,000
+cells (see the run records).
+
+Data path and formats
+---------------------
+
+A record is 256 beats of the sample port. Beat k is written to word k of both
+capture memories, so sample n of a polarization sits in word n/8, lane n mod 8.
+Each sample is a complex number with 8-bit I and Q in two's complement.
+
+Lag products
+~~~~~~~~~~~~
+
+The lag unit reads one word of each capture memory every eighth cycle and
+shifts one sample per cycle through a rotating line holding the current sample
+and the 15 before it. The line is cleared at the start of every pass, so samples
+before the start of the record count as zero. For each of the four lags
+τ\ :sub:`k` (0 to 15) it forms
+
+.. math::
+
+   L_k[n] = X[n]\,\overline{X[n-\tau_k]} + Y[n]\,\overline{Y[n-\tau_k]}
+
+With X[n] = a + jb and X[n−τ] = c + jd, the product is (ac + bd) + j(bc − ad).
+Each 8 × 8 product lies within ±16,384, each part of one polarization's
+product within ±32,768, and each part of the sum within ±65,536, so both parts
+are held as 18-bit signed numbers.
+
+Each part is then rounded to 8 bits as the Q8 filters of *High Level
+Transforms to Reduce Energy Consumption of Signal and Image Processing
+Operators* (section 3) round: 2\ :sup:`S−1` is added and the sum is shifted
+right arithmetically by S, after which it saturates to −128 to 127. S is the
+``SHIFT`` register, 0 to 15, reset to 8. With S = 0 nothing is added.
+
+Bin engines
+~~~~~~~~~~~
+
+Each engine holds a 24-bit frequency word f and the phase
+φ[n] = n·f mod 2\ :sup:`24`, restarted at 0 for every pass. The top six bits
+of φ[n] select an entry of a 64-entry table:
+
+.. math::
+
+   C[k] = \mathrm{round}(31\cos(2\pi k/64)), \quad S[k] = \mathrm{round}(31\sin(2\pi k/64))
+
+No entry lies exactly halfway between two integers, so the rounding rule does
+not matter. The engine rotates each lag product by −φ:
+
+.. math::
+
+   I' = I\,C + Q\,S, \qquad Q' = Q\,C - I\,S
+
+and adds I' and Q' over the 2,048 samples of the record. Because C² + S² ≤ 31²,
+|I'| and |Q'| are at most 128·√2·31 < 5,612, and 2,048 of them stay below
+11.5 million, well inside the ±2\ :sup:`27` of a 28-bit accumulator. The
+accumulators therefore never overflow, and their top bits only repeat the
+sign.
+
+Power and averaging
+~~~~~~~~~~~~~~~~~~~
+
+At the end of a pass each accumulator a is rounded to 14 bits as
+(a + 2\ :sup:`10`) >> 11, arithmetic. The rounded values are at most 5,612 in
+magnitude, so the power P = I² + Q² stays below 2\ :sup:`26`. The first record
+of a phase writes P to the spectrum memory of its lag, and each later record of
+the phase adds to the stored word. After R records the word holds the sum over
+the records, the average times R, below 2\ :sup:`29`. The lag-summed power of a
+bin is the sum of its four words after the last record of a phase, below
+2\ :sup:`31`. The peak of a phase is the bin with the largest lag-summed power,
+and a tie goes to the lowest bin index. Results must match the reference model
+(``model/``) bit for bit.
+
+We chose 11 rather than 14 rounded bits because the accumulators use only
+about 24 of their 28 bits. At S = 8 a typical record gives lag sums of a few
+tens, and with 14 bits dropped the second-zoom powers would be a few LSBs and
+the zoom would be decided by rounding. The model study under `Model studies`_
+compares the rounded design with exact powers.
+
+Search sequence
+---------------
+
+The host sets F_START, F_STEP, the coarse bin count B (1 to 144), the records
+per average R (1, 2, 4 or 8), the four lags and S, then writes ``START``. A
+search runs three phases:
+
+- Coarse: bins b = 0 to B−1 at F_START + b·F_STEP. A pass covers E bins, with
+  engine e taking bin pE + e in pass p, so a record takes ⌈B/E⌉ passes. In the
+  last pass the engines with b ≥ B are masked: they write nothing and take no
+  part in the peak.
+- First zoom: E bins around the coarse peak, spaced F_STEP/4.
+- Second zoom: E bins around the first zoom's peak, spaced F_STEP/16.
+
+Zoom bin j (0 to E−1) lies at c + (2j − E + 1)·h mod 2\ :sup:`24`, where c is
+the frequency of the previous phase's peak and h, half a zoom spacing, is
+F_STEP >> 3 for the first zoom and F_STEP >> 5 for the second. The window is
+symmetric about c for every E and reaches half a coarse spacing on each side
+even at E = 4. All frequency arithmetic wraps modulo 2\ :sup:`24`.
+
+Each phase averages R records. The coarse phase captures its first record, and
+every later record of any phase is captured fresh, except that each zoom phase
+starts on the record already held. A search is therefore R·(⌈B/E⌉ + 2) passes
+and 3R − 2 captures. With B = 144, E = 6 and R = 1 it is 26 passes on one
+record.
+
+========================= =====================
+Spectrum memory address   Bin
+========================= =====================
+b (0 to 143)              coarse bin b
+160 + j                   first-zoom bin j
+176 + j                   second-zoom bin j
+========================= =====================
+
+The result reports the second-zoom peak: its frequency word, the three peak
+indices, its lag-summed power and its four lag powers. The message format is in
+the interface note. A search does not start while the previous result is
+unsent, and an abort ends a search with no result.
+
+Pipeline and throughput
+-----------------------
+
+The product stream runs at one sample per cycle from the capture read to the
+accumulators.
+
+====== ===============================================================
+Stage  Work
+====== ===============================================================
+C1     capture read, memory output registered beside the macro
+L1     rotating line, a new word loaded every eighth cycle
+L2, L3 8 × 8 conjugate products, partial products then final sum
+L4     polarization sum with the rounding constant
+L5     arithmetic shift and saturation into the lag bus register
+B1     broadcast register at each engine's input
+E1, E2 8 × 6 rotation, partial products then final sum
+E3     28-bit accumulate, one cycle by design
+====== ===============================================================
+
+The 24 accumulate loops (six engines, four lags, I and Q together) and the six
+NCO phase loops are the only single-cycle feedback paths. Each loop is a flop, a
+load multiplexer and a parallel-prefix adder. The phase of sample n reaches E1
+with the product of sample n. The lag bus reaches every engine through its own
+B1 register, so no engine logic sees the long bus wire.
+
+At the end of a pass the power units read the accumulators one engine per cycle,
+all four lags at once. The next pass starts its capture read as soon as the
+readout no longer needs the accumulators, so a pass costs 2,048 cycles plus a
+short gap. Only the last pass of a phase waits for the read-modify-write and
+the peak, because the next phase's frequencies depend on the peak.
+
+The throughput goal is at most 2,090 cycles per pass, counted from the start
+write to the last result beat of a search with B = 144 and R = 1, which allows
+54,340 cycles for 26 passes. The capture takes 256 cycles at full rate and the
+passes 53,248 cycles of samples, which leaves 836 cycles for the start crossing,
+the gaps between passes, the two phase ends and the result message. The workload
+run of the testbench prints ``FIGURE search_cycles`` and
+``FIGURE search_passes``, and sign-off holds their ratio to the goal.
+
+Memories
+--------
+
+=============================== =================== =============== ===================================
+Instances                       Macro               Size (µm)       Use
+=============================== =================== =============== ===================================
+``u_capture_x``, ``u_capture_y`` ``fakeram_256x128`` 16.72 × 84.0    one record, one polarization each
+``u_spectrum_0`` to ``_3``      ``fakeram7_256x32``  8.36 × 42.0     coarse and zoom sums, one lag each
+=============================== =================== =============== ===================================
+
+Both macros have one read/write port, every pin on one edge (M4), and a single
+typical timing view (218 ps clock to output, 50 ps setup and hold). Paths
+through them carry a 10% derate, and every figure that rests on them is an
+estimate. The kit's simulation model ORs a written word into the old one, so
+the project supplies models that write (``rtl/macros/``).
+
+Clocks, resets and modes
+------------------------
+
+========== =========== ================================= ===================================
+Clock      Port        Period                            Contents
+========== =========== ================================= ===================================
+``clk``    ``clk``     888.8 ps (1.125 GHz, rounded down) everything but the register port
+``csr_clk`` ``csr_clk`` 4.0 ns (250 MHz)                 register port and register file
+========== =========== ================================= ===================================
+
+The clocks are asynchronous to each other. ``rst_n`` and ``csr_rst_n`` each pass
+a two-flop synchronizer and reset their own domain synchronously, because no
+ASAP7 scan flop has an asynchronous reset. What each reset does alone is given
+in the interface note.
+
+Every clock gate is enabled while its domain's synchronized reset is asserted,
+so that gated registers take their reset values. The two banks that have no
+reset are the exception: the start snapshot in the register-port domain and the
+result holding registers in the core. Their gates open only on their own load,
+because a reset that forced them open would load them with whatever their
+inputs held, and the other domain may be copying them at that moment.
+
+Start and abort cross as four-phase handshakes: a request level from
+``csr_clk``, an acknowledge level from ``clk``, each through a two-flop
+synchronizer. The result crosses as held data on a third handshake, a done
+request from ``clk`` and an acknowledge from ``csr_clk``. The start snapshot
+and the result holding registers do not change while their handshake is busy,
+so the receiving side copies stable words. Every crossing path is bounded by
+``set_max_delay`` of one core period (888.8 ps), with its hold check removed.
+
+The modes are ``func`` and ``shift``. In ``shift`` both clock pins carry the
+tester's 100 MHz clock and ``scan_en`` is 1. No scan chain mixes the two
+domains.
+
+Port budgets
+------------
+
+Every sample-port input is held to 400 ps of input delay and every output on
+the west edge to 355 ps of output delay, counted from the mean clock arrival at
+the port registers. The register port has 1.6 ns each way on ``csr_clk``.
+Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs drive 5 fF.
+
+================================================ ========= =========
+Term (ps)                                         input     output
+================================================ ========= =========
+period                                            888.8     888.8
+outside budget                                    −400.0    −355.0
+setup uncertainty                                 −27.0     −27.0
+register setup or clock to output at SS           −30.0     −50.0
+clock OCV, 5% of about 300 ps of insertion        −15.0     −15.0
+port-register spread about the mean arrival       −30.0     0
+left for the wire and buffers                     386.8     441.8
+================================================ ========= =========
+
+A sample register whose pin lies over a capture macro stands at the macro's
+east face, about 20 µm of M6 from its pin, which costs well under 100 ps.
+
+Floorplan
+---------
+
+Size
+~~~~
+
+We plan about 52,000 cells at an average of 0.145 µm² after scan, repair and
+the clock tree, which is about 7,540 µm², with about 7,600 flops among them.
+The macros add 2 × 1,404.5 µm² + 4 × 351.1 µm² = 4,213 µm². At 54% utilization
+the core is (7,540 + 4,213) / 0.54 = 21,770 µm², which a 2:1 outline gives as
+about 104 µm by 209 µm, long edges west and east. Cell area grows by 8 to 24%
+from the scan netlist to routing, so the outline is fixed at RTL freeze from
+the routed cell area of the first full pass.
+
+Placement
+~~~~~~~~~
+
+- West edge, facing the front end: polarization X lanes along the southern
+  half, Y lanes along the northern half, and the handshakes and result bus
+  between them, in the order frozen in the interface note. Pins are on M6 where
+  they pass over a capture macro and on M4 elsewhere.
+- Capture memories: ``u_capture_x`` in the south and ``u_capture_y`` in the
+  north, flush with the west core edge, pins facing east. The read pins lie on
+  the lower 37 µm of a macro in R0, so ``u_capture_y`` is mirrored (MY) and
+  ``u_capture_x`` rotated (R180), which brings both read sides to the middle of
+  the die. The input registers face each macro's write pins, and the read
+  registers, rotating lines and polarization sum sit between the two read sides.
+- Engines: the centre, half north and half south of the polarization sum, with
+  the lag bus running north and south from the sum.
+- Spectrum memories: four macros against the east edge at mid-height, in two
+  columns facing a shared channel at least 15 µm wide (west column MY, east
+  column R0, flush with the core edge). Only the read-modify-write logic sits in
+  that channel.
+- East strips north and south of the spectrum block: the squarers and readout
+  multiplexers, the peak tracker, the controller, the register port and the
+  crossings.
+- East edge: register port, clocks, resets and scan, north and south of the
+  spectrum block.
+- A channel beside a macro is at least 14 µm wide or blocked, because shorter
+  rows get no tap cells.
+
+Power grid
+~~~~~~~~~~
+
+One VDD/VSS domain. Rails run on M1 and M2 and straps on M5 and M6 over the
+core and the macros, whose supply pins are on M4. Straps on M8 and M9 are the
+block's supply pins. The static drop must stay within 3% of each rail, 21 mV at
+the typical corner (0.7 V), at the workload's power plus 4 mW for each capture
+macro and 1.5 mW for each spectrum macro. Signals and clocks route on M2 to
+M7.
+
+Timing and threshold voltages
+-----------------------------
+
+- Setup is closed at SS (0.63 V, 100 °C) and hold at SS and FF (0.77 V, 0 °C),
+  with 27 ps of setup and 8 ps of hold uncertainty and 5% OCV on cells and nets.
+- The capture read (218 ps plus 10%, then the wire to a register beside the
+  macro) is the tightest macro path.
+- Every stage is sized to close in LVT at placement with 5% of the period to
+  spare. The 28-bit accumulate loop is about 480 ps in LVT and 620 ps in RVT.
+  SLVT is used only on paths that need it, at most 25% of cells.
+- The leakage ECO works on the closed database. It swaps cells with slack from
+  SLVT to LVT and from LVT to RVT until at least 30% of cells are RVT, and loses
+  no setup or hold at any corner.
+
+Scan and clock gating
+---------------------
+
+- Full scan. Every flop becomes an ``SDFH`` scan flop, whose only output is
+  inverting, so a chain inverts its data at each such flop. A database script of
+  the project swaps the flops and stitches the chains by placement. There are 16
+  chains, balanced within each domain: chain 0 holds the register-port domain
+  and chains 1 to 15 the core. No chain ends on a synchronizer's first stage.
+- Clock gating. ``sre_clock_gate`` wraps an ``ICGx1_ASAP7_75t_R`` cell with
+  its test enable on ``scan_en``. There is one gate per engine, one for the lag
+  unit, one for the power units and one for the capture write path, each
+  enabled only while its unit works, and one per register bank, enabled by
+  writes.
+
+Model studies
+-------------
+
+The reference model carries two studies that the design review asked for.
+Their tables are printed by ``model/study_rounding.py`` and
+``model/study_zoom.py``.
