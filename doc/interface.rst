@@ -109,12 +109,17 @@ The host holds ``csr_req``, ``csr_we``, ``csr_addr`` and ``csr_wdata`` steady
 from the cycle in which it raises ``csr_req`` until it samples ``csr_ack`` high,
 and then drops ``csr_req`` for at least one cycle. An access begins at the first
 rising ``csr_clk`` edge at which ``csr_req`` is sampled 1 after having been
-sampled 0 (a request held high from reset does not begin an access). If the
-access begins at edge k, ``csr_ack`` is 1 from edge k+2 to edge k+3, and the
-host samples it at edge k+3, together with ``csr_rdata`` for a read. This
-latency is fixed, whatever the core is doing, including while the core is in
-reset, while a start is pending and while ``res_ready`` is low. ``csr_rdata``
-is 0 outside a read acknowledge.
+sampled 0. The register port's reset clears the sampled request, so a request
+that is still high when that reset ends begins an access at the first edge
+after it. If the access begins at edge k, ``csr_ack`` is 1 from edge k+2 to
+edge k+3, and the host samples it at edge k+3, together with ``csr_rdata`` for
+a read. A write takes effect at edge k+3, so a register-port reset that hides
+the acknowledge also cancels the write, and the host's retry after the reset
+is its only effect. This latency is fixed, whatever the core is doing,
+including while the core is in reset, while a start is pending and while
+``res_ready`` is low. ``csr_rdata`` is 0 outside a read acknowledge, except in
+the first cycle of a register-port reset, when ``csr_ack`` is already forced to
+0 and ``csr_rdata`` may still hold a read word.
 
 Addresses are byte addresses of 32-bit registers. An address that is not in
 the table reads 0, and a write to it has no effect but is acknowledged.
@@ -147,7 +152,8 @@ Address Register         Bits   Access  Reset      Description
 ======= ================ ====== ======= ========== ===============================================
 
 Unused bits read 0 and ignore writes. ``CONTROL`` reads 0. Writing 1 to
-``DONE`` or ``ERROR`` clears it, and a write of 0 leaves it. ``CORE_RESET``
+``DONE`` or ``ERROR`` clears it, and a write of 0 leaves it. A result that
+arrives in the same cycle as a write that clears ``DONE`` sets it again. ``CORE_RESET``
 follows the core's synchronized reset through a two-flop synchronizer, so it
 lags by up to three ``csr_clk`` cycles. ``BUSY``, ``START_PENDING`` and
 ``ABORT_PENDING`` lag the core by the same amount.
