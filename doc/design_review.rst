@@ -26,7 +26,7 @@ First review
      - high
      - ``s_valid`` and ``res_ready`` feed the handshake logic directly, and the
        result registers load only on ``res_valid`` and ``res_ready``.
-     - ``traffic``: ``res_ready`` random and toggling every cycle, each message
+     - ``stalls``: ``res_ready`` random and toggling every cycle, each message
        exactly four beats in order
    * - DR-2
      - Rounding powers by 14 bits leaves second-zoom powers of a few LSBs at
@@ -40,7 +40,8 @@ First review
        spacings, so a peak at +0.45 ends two second-zoom spacings off.
      - medium
      - Symmetric offsets (2j − E + 1) half-spacings for every E.
-     - ``model/study_zoom.py`` for E = 4 to 8, and the bench case at +0.45
+     - ``model/study_zoom.py`` for E = 4 to 8, and case ``offset`` in the
+       ``access`` run
    * - DR-4
      - A goal of 2,120 cycles per pass allows 55,120 cycles for a search that
        should take about 54,000.
@@ -53,7 +54,7 @@ First review
      - high
      - Every clock gate is enabled while its domain's reset is asserted
        (except the two banks without reset, see SR-3).
-     - ``resets``: every register written, each domain reset alone, every
+     - ``csr_reset``: every register written, each domain reset alone, every
        register read back; the four-state reset simulation
    * - DR-6
      - A register-port reset during a pending start changes the configuration
@@ -62,7 +63,8 @@ First review
      - A start snapshot, loaded only while the handshakes are idle and not
        reset. The result holding registers are not reset by ``rst_n``. The
        core checks B again on its copy.
-     - ``resets``: register-port reset in each cycle around a pending start
+     - ``csr_reset``: register-port reset at eight offsets around a pending
+       start
    * - DR-7
      - Holding back acknowledges while a start is pending stalls the register
        port for a whole search, a core reset or a stalled result bus.
@@ -77,8 +79,8 @@ First review
      - medium
      - ``s_ready`` and ``res_valid`` are gated by the synchronized reset. Every
        beat carries its index. An abort has no effect once beat 0 is presented.
-     - ``resets`` and ``abort``: reset in mid-capture and in each beat, abort
-       in each beat
+     - ``core_reset`` and ``abort``: reset in mid-capture, mid-pass and in
+       each beat, abort in each beat
    * - DR-9
      - 0.11 µm² a cell is 25% low, so the planned core would end at 62 to 68%.
      - high
@@ -129,8 +131,8 @@ Second review
      - A west-edge input ``s_first`` marks beat 0 of a record. Beats before it
        are taken and discarded, and an ``s_first`` in mid-capture restarts the
        capture.
-     - ``abort`` and ``resets``: capture cut short, then the next record
-       checked word for word through the result
+     - ``abort`` and ``first``: capture cut short, junk beats before
+       ``s_first``, then the next record checked through the result
    * - SR-2
      - With separate start and abort handshakes, start-then-abort and
        abort-then-start written during a core reset look alike to the core.
@@ -145,7 +147,7 @@ Second review
      - high
      - The gates of the start snapshot and of the result holding registers have
        no reset term.
-     - ``resets``: register-port reset around a pending start after a
+     - ``csr_reset``: register-port reset around a pending start after a
        configuration write
    * - SR-4
      - ``csr_ack`` rises on the edge at which the register-port reset asserts
@@ -154,11 +156,12 @@ Second review
      - medium
      - ``csr_ack`` is gated by the register port's synchronized reset after its
        register.
-     - ``resets``: reset starting in the acknowledge cycle of a write
+     - ``csr_reset``: reset at four offsets around a write, including its
+       acknowledge cycle
 
 Points the first review left to the design, and how they were settled:
 
 - A start and an abort both pending: the abort wins and the start is dropped.
 - Surplus engines when B is not a multiple of E: masked in the last coarse
-  pass (``partial`` bench case).
+  pass (case ``partial`` in the ``average`` run).
 - The register map: the interface note.
