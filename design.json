@@ -78,8 +78,7 @@
   "flow": {
     "config": "flow/sre/setup.tcl",
     "sdc": [
-      "constraints/sre_func.sdc",
-      "constraints/sre_shift.sdc"
+      "constraints/sre_func.sdc"
     ]
   },
   "goal": {
