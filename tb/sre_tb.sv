@@ -8,19 +8,31 @@ module sre_tb;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
+  // The design sees s_valid and res_ready through a nonblocking copy. Verilator does not converge on a
+  // combinational path from one interface member to another, so a design whose s_ready or res_valid
+  // followed them would stop the run before the bench could report it.
+  logic s_valid_copy = 1'b0;
+  logic res_ready_copy = 1'b0;
+
+  always @(pins.s_valid)
+    s_valid_copy <= pins.s_valid;
+
+  always @(pins.res_ready)
+    res_ready_copy <= pins.res_ready;
+
   sre dut (
     .clk(pins.clk),
     .rst_n(pins.rst_n),
     .csr_clk(pins.csr_clk),
     .csr_rst_n(pins.csr_rst_n),
-    .s_valid(pins.s_valid),
+    .s_valid(s_valid_copy),
     .s_first(pins.s_first),
     .s_data(pins.s_data),
     .s_ready(pins.s_ready),
     .res_valid(pins.res_valid),
     .res_last(pins.res_last),
     .res_data(pins.res_data),
-    .res_ready(pins.res_ready),
+    .res_ready(res_ready_copy),
     .csr_req(pins.csr_req),
     .csr_we(pins.csr_we),
     .csr_addr(pins.csr_addr),

@@ -83,6 +83,8 @@ package sre_tb_bench;
     bit previous_in_reset = 1'b1;
 
     real drive_delay = 0.0;
+    real probe_delay = 0.0;
+    real probe_settle = 0.0;
     real sample_delay = 0.0;
 
     // CSR DOMAIN STATE
@@ -258,8 +260,31 @@ package sre_tb_bench;
       sampled_res_data = pins.res_data;
     endfunction
 
+    // s_valid and res_ready flipped for a moment and put back before the edge
+    task probe_handshakes();
+      bit ready;
+      bit valid;
+
+      ready = pins.s_ready;
+      valid = pins.res_valid;
+      pins.s_valid = ~pins.s_valid;
+      pins.res_ready = ~pins.res_ready;
+      #(probe_settle);
+      if (core_checks) begin
+        checks++;
+        if (pins.s_ready != ready)
+          fail("s_ready follows s_valid within the cycle");
+        if (pins.res_valid != valid)
+          fail("res_valid follows res_ready within the cycle");
+      end
+      pins.s_valid = ~pins.s_valid;
+      pins.res_ready = ~pins.res_ready;
+    endtask
+
     task core_loop();
       drive_delay = period_ns * 0.25;
+      probe_delay = period_ns * 0.4;
+      probe_settle = period_ns * 0.05;
       sample_delay = period_ns * 0.75;
       forever begin
         @(posedge pins.clk);
@@ -268,7 +293,9 @@ package sre_tb_bench;
         #(drive_delay);
         core_drive();
         pins.core_drive_strobe = ~pins.core_drive_strobe;
-        #(sample_delay - drive_delay);
+        #(probe_delay - drive_delay);
+        probe_handshakes();
+        #(sample_delay - probe_delay - probe_settle);
         core_sample();
         pins.core_sample_strobe = ~pins.core_sample_strobe;
       end
@@ -1165,6 +1192,18 @@ package sre_tb_bench;
       csr_write(ADDRESS_CONTROL, START | ABORT);
       settle_status(ERROR, ~32'd0, "start and abort in one write");
       csr_write(ADDRESS_STATUS, ERROR);
+
+      // start in the access right after an abort, core running
+      // The abort acknowledge must rise and fall through a two-flop synchronizer before the handshake is
+      // idle, which takes until the sixth register-port edge after the abort write. The next write takes
+      // effect at the fifth.
+      for (int gap = 0; gap < 4; gap++) begin
+        csr_wait(gap);
+        csr_write(ADDRESS_CONTROL, ABORT);
+        csr_write(ADDRESS_CONTROL, START);
+        settle_status(ERROR, ~32'd0, $sformatf("start right after an abort, %0d cycles in", gap));
+        csr_write(ADDRESS_STATUS, ERROR);
+      end
       expect_no_message(300, "refused starts");
 
       // start then abort, both while the core is in reset
