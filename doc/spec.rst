@@ -36,10 +36,12 @@ Wrappers            ``sre_clock_gate``,    ICG cell, two-flop synchronizer, rese
                     ``sre_reset_sync``
 =================== ====================== ==========================================================
 
-``NUM_ENGINES`` (E) sets the number of bin engines. It is 6 by default and may
-be set from 4 to 8. E is the parameter that moves the size most, and it was
-chosen from the trial synthesis so that the placed design lands nearest 52,000
-cells (see the run records).
+``NUM_ENGINES`` (E) sets the number of bin engines, from 4 to 8. It moves the
+size most: each engine is about 6,500 cells. The plan assumed six, but the
+trial synthesis gave 60,552 cells at E = 4, 72,452 at E = 6 and 86,055 at
+E = 8, and the placed design at E = 4 holds 58,948 cells, so E = 4 comes
+nearest the planned 52,000 and is the default. The run records give the
+counts.
 
 Data path and formats
 ---------------------
@@ -139,8 +141,8 @@ even at E = 4. All frequency arithmetic wraps modulo 2\ :sup:`24`.
 Each phase averages R records. The coarse phase captures its first record, and
 every later record of any phase is captured fresh, except that each zoom phase
 starts on the record already held. A search is therefore R·(⌈B/E⌉ + 2) passes
-and 3R − 2 captures. With B = 144, E = 6 and R = 1 it is 26 passes on one
-record.
+and 3R − 2 captures. With B = 144, E = 4 and R = 1 it is 38 passes on one
+record (26 at E = 6).
 
 ========================= =====================
 Spectrum memory address   Bin
@@ -166,19 +168,32 @@ Stage  Work
 ====== ===============================================================
 C1     capture read, memory output registered beside the macro
 L1     rotating line, a new word loaded every eighth cycle
-L2, L3 8 × 8 conjugate products, partial products then final sum
-L4     polarization sum with the rounding constant
+L2     Booth partial products of the four 8 × 8 products of a part,
+       reduced to four carry-save rows
+L3     reduction to two rows, with the rounding constant 2\ :sup:`S−1`
+       added as a row
+L4     carry-propagate add of the 18-bit sum
 L5     arithmetic shift and saturation into the lag bus register
-B1     broadcast register at each engine's input
-E1, E2 8 × 6 rotation, partial products then final sum
-E3     28-bit accumulate, one cycle by design
+B1     broadcast register at each engine's input, with the table entry
+       of the sample's phase, looked up one stage earlier
+E1     six Booth rows of I·C + Q·S (and of Q·C − I·S), reduced to
+       carry-save form
+E2     14-bit carry-propagate add
+E3     accumulate, one cycle by design
 ====== ===============================================================
 
-The 24 accumulate loops (six engines, four lags, I and Q together) and the six
-NCO phase loops are the only single-cycle feedback paths. Each loop is a flop, a
-load multiplexer and a parallel-prefix adder. The phase of sample n reaches E1
-with the product of sample n. The lag bus reaches every engine through its own
-B1 register, so no engine logic sees the long bus wire.
+The 4E accumulate loops (four lags in each engine, I and Q together) and the E
+NCO phase loops are the only single-cycle feedback paths. Each loop is a flop,
+a load multiplexer and an adder, with nothing else in it. The accumulators add
+each rotated product offset by 2\ :sup:`13`, so that the addend is never
+negative and the loop splits into a 14-bit add and a carry-select increment of
+the upper 14 bits. After 2,048 samples the sum carries an extra
+2\ :sup:`24`, which the power unit removes by inverting bit 24. The phase of
+sample n reaches E1 with the product of sample n. The lag bus reaches every
+engine through its own B1 register, so no engine logic sees the long bus wire.
+The rotating line is not cleared between passes. Operands that would come from
+before sample 0 are forced to zero as they leave the line, which gives the same
+products.
 
 At the end of a pass the power units read the accumulators one engine per cycle,
 all four lags at once. The next pass starts its capture read as soon as the
@@ -187,12 +202,15 @@ short gap. Only the last pass of a phase waits for the read-modify-write and
 the peak, because the next phase's frequencies depend on the peak.
 
 The throughput goal is at most 2,090 cycles per pass, counted from the start
-write to the last result beat of a search with B = 144 and R = 1, which allows
-54,340 cycles for 26 passes. The capture takes 256 cycles at full rate and the
-passes 53,248 cycles of samples, which leaves 836 cycles for the start crossing,
-the gaps between passes, the two phase ends and the result message. The workload
-run of the testbench prints ``FIGURE search_cycles`` and
-``FIGURE search_passes``, and sign-off holds their ratio to the goal.
+write to the last result beat of a search with B = 144 and R = 1. At E = 6 that
+allows 54,340 cycles for 26 passes, and at E = 4 it allows 79,420 cycles for 38
+passes. The capture takes 256 cycles at full rate and the passes 2,048 cycles
+of samples each, which leaves 42 cycles a pass for the start crossing, the gaps
+between passes, the two phase ends and the result message. The gap between two
+passes of a phase is 5 cycles and a phase end about 23. The workload run of the
+testbench prints ``FIGURE search_cycles`` and ``FIGURE search_passes``, and
+sign-off holds their ratio to the goal. The bench measured 78,276 cycles for 38
+passes (2,060 a pass) at E = 4.
 
 Memories
 --------
