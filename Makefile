@@ -1,0 +1,103 @@
+DESIGN := sre
+BUILD := build/$(DESIGN)
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+export FLOW_HOME ?= /opt/orfs/flow
+
+YOSYS := yosys
+OPENROAD := openroad -exit -no_init -threads 8
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC := constraints/sre_func.sdc constraints/sre_shift.sdc
+SETUP := flow/sre/setup.tcl flow/lib/kit.tcl
+OPENROAD_LIB := $(SETUP) flow/lib/openroad.tcl
+
+.PHONY: all synth floorplan gplace place ci ci-flow check-constraints check-floorplan early clean FORCE
+all: place
+
+# CONTENT STAMPS
+# A stage's stamp holds the checksums of its inputs and is rewritten only when
+# one of them changed, so a stage reruns on new content and never on a date.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define run_stage
+	@mkdir -p $(LOGS)
+	@echo "$(1): $(LOGS)/$(1).log"
+	@STAGE_DIR=$(BUILD) RTL_FILES="$(RTL)" $(2) > $(LOGS)/$(1).log 2>&1 \
+	  || (tail -20 $(LOGS)/$(1).log; exit 1)
+endef
+
+# SYNTHESIS
+$(STAMPS)/synth: design.json $(RTL) flow/stages/synth.tcl $(SETUP) FORCE
+	$(stamp)
+
+$(BUILD)/1_synth.v: $(STAMPS)/synth
+	$(call run_stage,1_synth,$(YOSYS) -c flow/stages/synth.tcl)
+	@grep -E "cells$$|Chip area" $(BUILD)/reports/synth_stat.txt
+
+synth: $(BUILD)/1_synth.v
+
+# FLOORPLAN AND POWER GRID
+$(STAMPS)/floorplan: $(BUILD)/1_synth.v flow/stages/floorplan.tcl flow/sre/floorplan.tcl \
+    flow/sre/pdn.tcl flow/sre/pin_order.txt flow/lib/query.tcl $(SDC) $(OPENROAD_LIB) FORCE
+	$(stamp)
+
+$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan
+	$(call run_stage,2_floorplan,$(OPENROAD) flow/stages/floorplan.tcl)
+
+floorplan: $(BUILD)/2_floorplan.odb
+
+# GLOBAL PLACEMENT, SCAN AND PORT BUFFERS
+$(STAMPS)/gplace: $(BUILD)/2_floorplan.odb flow/stages/global_place.tcl flow/lib/scan.tcl \
+    $(SDC) $(OPENROAD_LIB) FORCE
+	$(stamp)
+
+$(BUILD)/3_1_gplace.odb: $(STAMPS)/gplace
+	$(call run_stage,3_1_gplace,$(OPENROAD) flow/stages/global_place.tcl)
+
+gplace: $(BUILD)/3_1_gplace.odb
+
+# REPAIR AND DETAILED PLACEMENT
+$(STAMPS)/place: $(BUILD)/3_1_gplace.odb flow/stages/place.tcl $(SDC) $(OPENROAD_LIB) FORCE
+	$(stamp)
+
+$(BUILD)/3_place.odb: $(STAMPS)/place
+	$(call run_stage,3_place,$(OPENROAD) flow/stages/place.tcl)
+
+place: $(BUILD)/3_place.odb
+
+# CHECKS
+# DB names the database to check: the placed one by default, the globally
+# placed one in CI.
+DB ?= $(BUILD)/3_place.odb
+
+check-constraints:
+	@mkdir -p $(LOGS)
+	DB=$(DB) MODE=func openroad -exit -no_init scripts/check_constraints.tcl
+	DB=$(DB) MODE=shift openroad -exit -no_init scripts/check_constraints.tcl
+
+check-floorplan:
+	DB=$(DB) openroad -exit -no_init scripts/check_floorplan.tcl
+
+ci-flow: $(BUILD)/3_1_gplace.odb
+	$(MAKE) --no-print-directory check-constraints check-floorplan DB=$(BUILD)/3_1_gplace.odb
+
+# CONTINUOUS INTEGRATION
+# The flow runs through global placement, and sign-off's early checks judge
+# that database.
+ci: ci-flow
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_1_gplace.odb
+
+early: $(BUILD)/3_place.odb
+	@if [ -f signoff/$(DESIGN).toml ]; then \
+	  signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.odb; \
+	else \
+	  echo "early: signoff/$(DESIGN).toml does not exist yet, skipped"; \
+	fi
+
+clean:
+	rm -rf $(BUILD)
