@@ -89,8 +89,8 @@ ci-flow: $(BUILD)/3_1_gplace.odb
 # The flow runs through global placement, and sign-off's early checks judge
 # that database.
 ci: ci-flow
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_1_gplace.odb
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_1_gplace.odb --out build/signoff/ci-early
 
 early: $(BUILD)/3_place.odb
 	@if [ -f signoff/$(DESIGN).toml ]; then \
