@@ -291,13 +291,20 @@ Floorplan
 Size
 ~~~~
 
-We plan about 52,000 cells at an average of 0.145 µm² after scan, repair and
-the clock tree, which is about 7,540 µm², with about 7,600 flops among them.
-The macros add 2 × 1,404.5 µm² + 4 × 351.1 µm² = 4,213 µm². At 54% utilization
-the core is (7,540 + 4,213) / 0.54 = 21,770 µm², which a 2:1 outline gives as
-about 104 µm by 209 µm, long edges west and east. Cell area grows by 8 to 24%
-from the scan netlist to routing, so the outline is fixed at RTL freeze from
-the routed cell area of the first full pass.
+The plan assumed about 52,000 cells at an average of 0.145 µm² after scan,
+repair and the clock tree, about 7,540 µm². The macros add
+2 × 1,404.5 µm² + 4 × 351.1 µm² = 4,213 µm². At 54% utilization that gives a
+core of (7,540 + 4,213) / 0.54 = 21,770 µm², about 104 µm by 209 µm with the
+long edges west and east.
+
+The design as built is larger. At E = 4 synthesis gives 65,188 cells and
+7,702 µm², and placement 63,947 cells (run R3). The floorplan script derives
+the outline from the synthesized area: it adds the scan flops' extra width,
+grows the sum by 16% for repair and the clock tree, adds the macros and
+divides by 54% utilization. A 2:1 core with a 1.08 µm margin then gives a die
+of 114.858 µm by 227.610 µm. Cell area grows by 8 to 24% from the scan netlist to
+routing, so the outline is fixed at RTL freeze from the routed cell area of the
+first full pass.
 
 Placement
 ~~~~~~~~~
