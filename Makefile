@@ -11,7 +11,8 @@ SDC := constraints/sre_func.sdc constraints/sre_shift.sdc
 SETUP := flow/sre/setup.tcl flow/lib/kit.tcl
 OPENROAD_LIB := $(SETUP) flow/lib/openroad.tcl
 
-.PHONY: all synth floorplan gplace place ci ci-flow check-constraints check-floorplan early clean FORCE
+.PHONY: all synth floorplan gplace place cts grt route final signoff \
+  check-scan check-reset check-vt-mix check-clock-tree ci ci-flow check-constraints check-floorplan early clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -69,6 +70,45 @@ $(BUILD)/3_place.odb: $(STAMPS)/place
 
 place: $(BUILD)/3_place.odb
 
+# CLOCK TREE
+$(STAMPS)/cts: $(BUILD)/3_place.odb flow/stages/cts.tcl flow/sre/clock.tcl flow/lib/query.tcl $(SDC) $(OPENROAD_LIB) FORCE
+	$(stamp)
+
+$(BUILD)/4_cts.odb: $(STAMPS)/cts
+	$(call run_stage,4_cts,$(OPENROAD) flow/stages/cts.tcl)
+
+cts: $(BUILD)/4_cts.odb
+
+# GLOBAL ROUTE AND TIMING REPAIR
+$(STAMPS)/grt: $(BUILD)/4_cts.odb flow/stages/global_route.tcl $(SDC) $(OPENROAD_LIB) FORCE
+	$(stamp)
+
+$(BUILD)/5_1_grt.odb: $(STAMPS)/grt
+	$(call run_stage,5_1_grt,$(OPENROAD) flow/stages/global_route.tcl)
+
+grt: $(BUILD)/5_1_grt.odb
+
+# DETAILED ROUTE
+$(STAMPS)/route: $(BUILD)/5_1_grt.odb flow/stages/route.tcl flow/lib/query.tcl $(SDC) $(OPENROAD_LIB) FORCE
+	$(stamp)
+
+$(BUILD)/5_route.odb: $(STAMPS)/route
+	$(call run_stage,5_route,$(OPENROAD) flow/stages/route.tcl)
+
+route: $(BUILD)/5_route.odb
+
+# FILL, VIEWS AND STREAM
+# The stage writes the database, DEF and netlist, streams the GDS with
+# KLayout and draws the layout picture.
+$(STAMPS)/final: $(BUILD)/5_route.odb flow/stages/final.tcl flow/lib/stream.py flow/lib/picture.py \
+    flow/lib/query.tcl $(SDC) $(OPENROAD_LIB) FORCE
+	$(stamp)
+
+$(BUILD)/6_final.odb: $(STAMPS)/final
+	$(call run_stage,6_final,$(OPENROAD) flow/stages/final.tcl)
+
+final: $(BUILD)/6_final.odb
+
 # CHECKS
 # DB names the database to check: the placed one by default, the globally
 # placed one in CI.
@@ -82,6 +122,27 @@ check-constraints:
 check-floorplan:
 	DB=$(DB) openroad -exit -no_init scripts/check_floorplan.tcl
 
+check-scan:
+	scripts/scan_shift/run.sh $(DB) $(BUILD)/reports/scan_chains.txt
+
+check-reset:
+	scripts/reset_sim/run.sh
+
+check-vt-mix:
+	DB=$(DB) openroad -exit -no_init scripts/check_vt_mix.tcl
+
+# The limits stand above the tree of the first full build, measured on its
+# final database with extracted parasitics. CTS_SPEF may name that database's
+# parasitics, else they are estimated from placement.
+CTS_DB ?= $(BUILD)/4_cts.odb
+CTS_SPEF ?=
+LATENCY_LIMIT_PS ?= 450
+SKEW_LIMIT_PS ?= 90
+
+check-clock-tree:
+	DB=$(CTS_DB) SPEF=$(CTS_SPEF) LATENCY_LIMIT_PS=$(LATENCY_LIMIT_PS) SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) \
+	  openroad -exit -no_init scripts/check_clock_tree.tcl
+
 ci-flow: $(BUILD)/3_1_gplace.odb
 	$(MAKE) --no-print-directory check-constraints check-floorplan DB=$(BUILD)/3_1_gplace.odb
 
@@ -91,6 +152,20 @@ ci-flow: $(BUILD)/3_1_gplace.odb
 ci: ci-flow
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_1_gplace.odb --out build/signoff/ci-early
+
+# SIGN-OFF
+# A clean checkout is built to GDS, the sign-off command judges it, and the
+# project's own checks run on the final database. Every check runs, and the
+# target fails if any of them failed.
+signoff: $(BUILD)/6_final.odb
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) || status=1; \
+	$(MAKE) --no-print-directory check-scan DB=$(BUILD)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory check-reset || status=1; \
+	$(MAKE) --no-print-directory check-vt-mix DB=$(BUILD)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory check-clock-tree CTS_DB=$(BUILD)/6_final.odb \
+	  CTS_SPEF=$(BUILD)/6_final.spef || status=1; \
+	exit $$status
 
 early: $(BUILD)/3_place.odb
 	@if [ -f signoff/$(DESIGN).toml ]; then \

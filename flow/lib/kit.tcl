@@ -37,3 +37,12 @@ proc kit_lef {} {
   }
   return $files
 }
+
+proc kit_gds {} {
+  global platform_dir vt_flavours
+  set files {}
+  foreach vt $vt_flavours {
+    lappend files $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds
+  }
+  return $files
+}

@@ -103,3 +103,66 @@ proc report_stage {name} {
   }
   close $stream
 }
+
+proc count_named {pattern} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp $pattern [$inst getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Slack by corner, clock latency and skew, and the buffers that the tree and
+# hold repair added.
+proc report_clock_tree {name} {
+  global stage_dir
+  set file $stage_dir/reports/$name.rpt
+  set stream [open $file w]
+  foreach corner [sta::scenes] {
+    set scene [sta::find_scene $corner]
+    puts $stream [format "%s setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f" $corner \
+      [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
+      [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
+  }
+  puts $stream "clock_buffers [count_named {^clkbuf_}] hold_buffers [count_named {^hold\d+$}]"
+  close $stream
+  tee -quiet -append -file $file {report_clock_latency -digits 1}
+  tee -quiet -append -file $file {report_clock_skew -setup -digits 1}
+  tee -quiet -append -file $file {report_clock_skew -hold -digits 1}
+  set stream [open $file r]
+  for {set line 0} {$line < [llength [sta::scenes]] + 1} {incr line} {
+    puts "$name: [gets $stream]"
+  }
+  close $stream
+}
+
+# Routed length of the signal and clock nets.
+proc report_wire_length {name} {
+  global stage_dir
+  set length 0
+  set nets 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    incr length [[$net getWire] getLength]
+    incr nets
+  }
+  set stream [open $stage_dir/reports/$name.rpt a]
+  puts $stream [format "wire_length_um %.0f on %d nets" [microns $length] $nets]
+  close $stream
+  puts [format "%s: wire_length_um %.0f on %d nets" $name [microns $length] $nets]
+}
+
+# The router writes its congestion report only when edges overflow. The
+# database is then kept under its own name for the congestion map, and the
+# stage stops.
+proc route_overflow_stop {report name} {
+  if {[file exists $report] && [file size $report] > 0} {
+    save_stage $name
+    error "global route overflows: markers in $report, database $name.odb"
+  }
+}

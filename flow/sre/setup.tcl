@@ -43,6 +43,26 @@ set scan_chains 16
 set scan_strip_height 3.0
 set sync_first_stage {*first_stage*}
 
+# CLOCK TREE
+# Hold is repaired 15 ps past the 8 ps uncertainty, because the placement
+# estimate runs short of routed wire and the macros' typical view carries only
+# its derate. Hold repair may use the kit's delay cells, which the bar on
+# *xp* cells would otherwise keep out. With BUFx2 alone it took 7,494
+# buffers after the tree, with the delay cells 3,311.
+set hold_margin_ps 15
+set hold_cells "*/HB*xp67_ASAP7_75t_[lindex $vt_flavours 0]"
+# Hung one level above the leaves, the memories were clocked 367 to 395 ps at
+# SS against the registers' mean of 338, and hold took 3,284 buffers. Two
+# levels up gave 337 to 368 ps against 341, and 2,762 buffers.
+set macro_clock_level 2
+
 # ROUTING
+# At the platform's flat 0.25, the global route of the placed design used
+# 28% of M2, 30% of M3 and under 10% of M4 to M7. M2 and M3 carry the pins,
+# so they are reserved more, which moves long wires up and leaves the
+# detailed router room at the pins.
 set signal_layers M2-M7
 set clock_layers M4-M7
+set layer_adjustments {M2 0.5 M3 0.4 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+set route_setup_margin_ps 10
+set route_entry_wns_ps 30
