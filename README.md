@@ -13,8 +13,12 @@ The specification is `doc/spec.rst`, the pins and registers are in
 ## Status
 
 The design is **not signed off**. The RTL, the reference model, the testbench
-and the flow through placement are in place; the clock tree, routing and a
-whole `signoff run` are the next work.
+and the flow through placement are in place. The clock tree (setup +27.5 ps,
+hold +22.5 ps at SS and +13.1 ps at FF, 2,762 hold buffers) and global routing
+(WNS +6.1 ps, no overflow) have run, and detailed routing ended with 2
+violations; the finish stage, the GDS and a whole `signoff run` are the next
+work. A picture of the placed design after the clock tree is in
+`runs/layout_cts.png`.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
