@@ -52,12 +52,13 @@ set lib_args {}
 foreach file $map_libs {
   lappend lib_args -liberty $file
 }
-# ORFS's area script is the one that maps for delay (map -B 0.9 with sizing).
-# Its speed script (&nf) recovers area on every path up to the depth of the
-# worst one, which left the accumulate loops as ripple-carry chains and the
-# netlist 190 ps slower before placement. A delay target (-D) reaches
-# neither script.
-abc -script $::env(FLOW_HOME)/scripts/abc_area.script {*}$lib_args {*}$dont_use_args \
+# The mapping steps of ORFS's area script (map -B 0.9), which maps for delay.
+# Its sizing and buffering steps (stime, buffer, upsize, dnsize) are left to
+# placement repair, because the installed ABC crashes in its gate-sizing
+# timer on every ASAP7 library, even for a two-gate netlist. The speed script
+# (&nf) left the accumulate loops as ripple-carry chains and the netlist
+# 190 ps slower before placement.
+abc -script "+strash;dch;map,-B,0.9;topo" {*}$lib_args {*}$dont_use_args \
   -constr $out/abc/abc.constr
 
 # CLEAN-UP
