@@ -11,7 +11,7 @@ SDC := constraints/sre_func.sdc constraints/sre_shift.sdc
 SETUP := flow/sre/setup.tcl flow/lib/kit.tcl
 OPENROAD_LIB := $(SETUP) flow/lib/openroad.tcl
 
-.PHONY: all synth floorplan gplace place cts grt route final signoff \
+.PHONY: all synth floorplan gplace place cts grt route eco final signoff \
   check-scan check-reset check-vt-mix check-clock-tree ci ci-flow check-constraints check-floorplan early clean FORCE
 all: place
 
@@ -32,7 +32,7 @@ define run_stage
 endef
 
 # SYNTHESIS
-$(STAMPS)/synth: design.json $(RTL) flow/stages/synth.tcl $(SETUP) FORCE
+$(STAMPS)/synth: design.json $(RTL) flow/stages/synth.tcl flow/lib/merge_liberty.py $(SETUP) FORCE
 	$(stamp)
 
 $(BUILD)/1_synth.v: $(STAMPS)/synth
@@ -97,10 +97,21 @@ $(BUILD)/5_route.odb: $(STAMPS)/route
 
 route: $(BUILD)/5_route.odb
 
+# ECO ON THE ROUTED DATABASE
+# Timing is repaired on extracted parasitics, and the nets that the route's
+# markers name are routed again.
+$(STAMPS)/eco: $(BUILD)/5_route.odb flow/stages/eco.tcl flow/sre/eco.tcl $(SDC) $(OPENROAD_LIB) FORCE
+	$(stamp)
+
+$(BUILD)/5_2_eco.odb: $(STAMPS)/eco
+	$(call run_stage,5_2_eco,$(OPENROAD) flow/stages/eco.tcl)
+
+eco: $(BUILD)/5_2_eco.odb
+
 # FILL, VIEWS AND STREAM
 # The stage writes the database, DEF and netlist, streams the GDS with
 # KLayout and draws the layout picture.
-$(STAMPS)/final: $(BUILD)/5_route.odb flow/stages/final.tcl flow/lib/stream.py flow/lib/picture.py \
+$(STAMPS)/final: $(BUILD)/5_2_eco.odb flow/stages/final.tcl flow/lib/stream.py flow/lib/picture.py \
     flow/lib/query.tcl $(SDC) $(OPENROAD_LIB) FORCE
 	$(stamp)
 
@@ -131,26 +142,36 @@ check-reset:
 check-vt-mix:
 	DB=$(DB) openroad -exit -no_init scripts/check_vt_mix.tcl
 
-# The limits stand above the tree of the first full build, measured on its
-# final database with extracted parasitics. CTS_SPEF may name that database's
+# Insertion delay at the registers is held to half the period and skew to a
+# tenth of it, at each corner. CTS_SPEF may name the database's extracted
 # parasitics, else they are estimated from placement.
 CTS_DB ?= $(BUILD)/4_cts.odb
 CTS_SPEF ?=
-LATENCY_LIMIT_PS ?= 450
-SKEW_LIMIT_PS ?= 90
+LATENCY_LIMIT_PS ?= 444
+SKEW_LIMIT_PS ?= 89
 
 check-clock-tree:
 	DB=$(CTS_DB) SPEF=$(CTS_SPEF) LATENCY_LIMIT_PS=$(LATENCY_LIMIT_PS) SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) \
 	  openroad -exit -no_init scripts/check_clock_tree.tcl
+
+# Each check above must fail on a bad input. The inputs are made in
+# build/checks/bad_inputs from DB, which must be placed and have no clock tree.
+.PHONY: check-bad-inputs
+check-bad-inputs:
+	DB=$(DB) scripts/bad_inputs.sh
 
 ci-flow: $(BUILD)/3_1_gplace.odb
 	$(MAKE) --no-print-directory check-constraints check-floorplan DB=$(BUILD)/3_1_gplace.odb
 
 # CONTINUOUS INTEGRATION
 # The flow runs through global placement, and sign-off's early checks judge
-# that database.
-ci: ci-flow
+# that database. The placed netlist is proved against the RTL. At global
+# placement the tie net that the RTL's scan_out[0] drove still has the port's
+# name, and the written netlist confuses the two; placement's tie repair
+# renames it.
+ci: ci-flow $(BUILD)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
+	signoff run signoff/$(DESIGN).toml -D layout=3_place --only size,equiv,rtl -j 8 --out build/signoff/ci-netlist
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_1_gplace.odb --out build/signoff/ci-early
 
 # SIGN-OFF
@@ -162,6 +183,7 @@ signoff: $(BUILD)/6_final.odb
 	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) || status=1; \
 	$(MAKE) --no-print-directory check-scan DB=$(BUILD)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-reset || status=1; \
+	$(MAKE) --no-print-directory check-floorplan DB=$(BUILD)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-vt-mix DB=$(BUILD)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-clock-tree CTS_DB=$(BUILD)/6_final.odb \
 	  CTS_SPEF=$(BUILD)/6_final.spef || status=1; \

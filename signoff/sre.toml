@@ -1,9 +1,14 @@
 include = "signoff/sre.limits.toml"
 design = "design.json"
 
+# The layout judged is the final one. CI judges the globally placed one
+# (-D layout=3_1_gplace), so that a wrong netlist shows before routing.
+[vars]
+layout = "6_final"
+
 [files]
 synth = "build/sre/1_synth.v"
-odb = "build/sre/6_final.odb"
+odb = "build/sre/$layout.odb"
 gds = "build/sre/6_final.gds"
 
 # MODES

@@ -48,17 +48,17 @@ set constraints [open $out/abc/abc.constr w]
 puts $constraints "set_driving_cell $abc_driver"
 puts $constraints "set_load $abc_load_ff"
 close $constraints
-set lib_args {}
-foreach file $map_libs {
-  lappend lib_args -liberty $file
-}
-# The mapping steps of ORFS's area script (map -B 0.9), which maps for delay.
-# Its sizing and buffering steps (stime, buffer, upsize, dnsize) are left to
-# placement repair, because the installed ABC crashes in its gate-sizing
-# timer on every ASAP7 library, even for a two-gate netlist. The speed script
-# (&nf) left the accumulate loops as ripple-carry chains and the netlist
-# 190 ps slower before placement.
-abc -script "+strash;dch;map,-B,0.9;topo" {*}$lib_args {*}$dont_use_args \
+# ABC is given one merged library, because the installed ABC keeps only the
+# last of several. The inverters and buffers were then lost, the mapping was
+# wrong, and the sizing commands crashed.
+set merged_lib $out/abc/merged_SS_[lindex $vt_flavours 0].lib
+exec python3 flow/lib/merge_liberty.py $merged_lib {*}$map_libs >@ stdout
+# ORFS's area script is the one that maps for delay (map -B 0.9 with sizing).
+# Its speed script (&nf) recovers area on every path up to the depth of the
+# worst one, which left the accumulate loops as ripple-carry chains and the
+# netlist 190 ps slower before placement. A delay target (-D) reaches
+# neither script.
+abc -script $::env(FLOW_HOME)/scripts/abc_area.script -liberty $merged_lib {*}$dont_use_args \
   -constr $out/abc/abc.constr
 
 # CLEAN-UP
