@@ -31,11 +31,14 @@ puts [format "die %.3f x %.3f um, core %.3f x %.3f um" \
 
 # UTILIZATION
 # The core is sized for the routed netlist, so before the clock tree and hold
-# repair the figure sits some points under the target.
+# repair the figure sits some points under the target. Fillers are left out.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[string match FILLER* [$master getName]]} {
+    continue
+  }
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + [master_area $master]}]
   } else {

@@ -1,7 +1,7 @@
 source flow/lib/openroad.tcl
 source flow/lib/query.tcl
 
-read_kit {SS FF} $stage_dir/5_route.odb
+read_kit {SS FF} $stage_dir/5_2_eco.odb
 set_parasitic_layers
 set ::clock_tree_built 1
 read_flow_constraints

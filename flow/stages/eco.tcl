@@ -1,0 +1,76 @@
+source flow/lib/openroad.tcl
+source flow/lib/query.tcl
+
+read_kit {SS FF} $stage_dir/5_route.odb
+set_parasitic_layers
+set ::clock_tree_built 1
+read_flow_constraints
+set_dont_use $repair_dont_use
+
+# EXTRACTED TIMING
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $stage_dir/5_2_eco_before.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $stage_dir/5_2_eco_before.spef
+}
+report_clock_tree 5_2_eco_before
+
+# NET SNAPSHOT
+# A net is rerouted when its pins or their places change, so each net's pins
+# are recorded before the edits.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,][$inst getOrient]"
+  }
+  return [lsort $pins]
+}
+
+set block [ord::get_db_block]
+set before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  dict set before [$net getName] [net_pins $net]
+}
+
+# EDITS
+global_route -start_incremental
+source flow/sre/eco.tcl
+detailed_placement
+check_placement -verbose
+
+# WIRES TO REDO
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set changed [expr {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]}]
+  if {($changed || $name in $eco_reroute_nets) && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "ECO $rerouted nets to route again"
+global_route -end_incremental -congestion_report_file $stage_dir/reports/5_2_eco_congestion.rpt
+global_connect
+
+# DETAILED ROUTE
+detailed_route \
+  -output_drc $stage_dir/reports/5_2_eco_drc.rpt \
+  -verbose 1
+save_stage 5_2_eco
+
+# REPORTS
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $stage_dir/5_2_eco.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $stage_dir/5_2_eco.spef
+}
+report_clock_tree 5_2_eco_tree
+report_stage 5_2_eco
+report_wire_length 5_2_eco
