@@ -1,0 +1,259 @@
+#!/usr/bin/env bash
+set -u
+
+database=${DB:-build/sre/3_place.odb}
+chain_report=${CHAIN_REPORT:-build/sre/reports/scan_chains.txt}
+work=build/checks/bad_inputs
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+openroad_edit=(openroad -exit -no_init -threads 1)
+checks=("$@")
+[ ${#checks[@]} -gt 0 ] || checks=(scan reset vt-mix clock-tree floorplan constraints)
+
+mkdir -p "$work" || exit 1
+failures=0
+
+# VERDICT
+# A check must fail on its bad input, and its output must name the fault. A
+# failure for some other reason, such as a crash, shows nothing.
+expect_failure() {
+  local name=$1 pattern=$2
+  shift 2
+  local log=$work/$name.log
+  "$@" > "$log" 2>&1
+  local status=$?
+  if [ $status -eq 0 ]; then
+    echo "BAD INPUT FAIL: $name passed on its bad input (see $log)"
+    failures=$((failures + 1))
+  elif grep -qE "$pattern" "$log"; then
+    echo "bad input $name: the check failed, as it must"
+    grep -E "$pattern" "$log" | awk 'NR <= 3 { print "  " $0; next } { last = $0 } END { if (last != "") print "  " last }'
+  else
+    echo "BAD INPUT FAIL: $name failed with status $status, but not on the fault (see $log)"
+    tail -5 "$log" | sed 's/^/  /'
+    failures=$((failures + 1))
+  fi
+}
+
+not_made() {
+  echo "BAD INPUT FAIL: $1: $2"
+  failures=$((failures + 1))
+}
+
+need_database() {
+  [ -f "$database" ] || { not_made "$1" "no database $database"; return 1; }
+}
+
+# SCAN SHIFT
+# One flop in the middle of the netlist gets its SI tied low, which breaks
+# the chain that it is on.
+bad_scan() {
+  local dir=$work/scan_shift
+  need_database scan || return
+  [ -f "$chain_report" ] || { not_made scan "no chain report $chain_report"; return; }
+  mkdir -p "$dir"
+  DB=$database NETLIST=$dir/sre_scan_good.v "${openroad_edit[@]}" scripts/scan_shift/write_netlist.tcl \
+    > "$dir/write_netlist.log" 2>&1 || { not_made scan "no netlist from $database (see $dir/write_netlist.log)"; return; }
+  python3 - "$dir/sre_scan_good.v" "$dir/sre_scan.v" <<'EOF' || { not_made scan "cannot break a chain in the netlist"; return; }
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+flops = list(re.finditer(r"^ *SDFH\S* +(\S+) +\((.*?)\);", text, re.M | re.S))
+if not flops:
+    sys.exit("no scan flops in the netlist")
+flop = flops[len(flops) // 2]
+body = flop.group(2)
+broken, count = re.subn(r"\.SI\([^()]*\)", ".SI(1'b0)", body)
+if count != 1:
+    sys.exit(f"{flop.group(1)} has {count} SI connections")
+start, end = flop.span(2)
+open(sys.argv[2], "w").write(text[:start] + broken + text[end:])
+print(f"SI of {flop.group(1)} tied low")
+EOF
+  expect_failure scan "^chain .*FAIL$|SCAN SHIFT FAIL: [1-9][0-9]* of" \
+    env NETLIST="$dir/sre_scan.v" WORK="$dir/run" scripts/scan_shift/run.sh "$database" "$chain_report"
+}
+
+# RESET SIMULATION
+# The copy's result register keeps res_valid through reset, so res_valid is
+# unknown once the reset ends.
+bad_reset() {
+  local copy=$work/rtl_copy
+  rm -rf "$copy"
+  mkdir -p "$copy"
+  cp -r rtl design.json "$copy"/ || { not_made reset "cannot copy the RTL"; return; }
+  python3 - "$copy/rtl/sre_result.sv" <<'EOF' || { not_made reset "cannot remove the reset of valid"; return; }
+import sys
+
+path = sys.argv[1]
+text = open(path).read()
+reset = "    if (reset) begin\n      valid <= 1'b0;\n"
+if text.count(reset) != 1:
+    sys.exit(f"{path}: the reset of valid is not where it was")
+open(path, "w").write(text.replace(reset, "    if (reset) begin\n"))
+EOF
+  expect_failure reset "res_valid is X|RESET SIM FAIL: [0-9]+ of" \
+    env RTL_ROOT="$copy" WORK="$work/reset_sim" scripts/reset_sim/run.sh
+}
+
+# VT MIX
+# LVT cells are swapped to their SLVT twins until SLVT makes up 30% of the
+# counted cells, five points over the cap. The placed database itself, judged
+# as if the leakage ECO had run, must fail the RVT floor.
+bad_vt_mix() {
+  local bad=$work/vt_mix_slvt.odb
+  need_database vt-mix || return
+  rm -f "$bad"
+  cat > "$work/swap_slvt.tcl" <<'EOF'
+read_db $::env(DB)
+set db [ord::get_db]
+set cells {}
+set slvt 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master isBlock] || [string match TAPCELL* $name] || [string match FILLER* $name] || [string match DECAP* $name]} {
+    continue
+  }
+  lappend cells $inst
+  if {[string match *_ASAP7_75t_SL $name]} {
+    incr slvt
+  }
+}
+set goal [expr {int(ceil(0.30 * [llength $cells]))}]
+foreach inst $cells {
+  if {$slvt >= $goal} {
+    break
+  }
+  set name [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} twin]} {
+    continue
+  }
+  set master [$db findMaster $twin]
+  if {$master ne "NULL" && [$inst swapMaster $master]} {
+    incr slvt
+  }
+}
+puts "SLVT $slvt of [llength $cells] cells"
+if {$slvt < $goal} {
+  error "only $slvt SLVT cells, $goal wanted"
+}
+write_db $::env(BAD_DB)
+EOF
+  if DB=$database BAD_DB=$bad "${openroad_edit[@]}" "$work/swap_slvt.tcl" > "$work/swap_slvt.log" 2>&1 && [ -f "$bad" ]; then
+    expect_failure vt-mix-slvt "VT MIX FAIL: SLVT .*\(not judged\)" \
+      env -u LEAKAGE_ECO make --no-print-directory check-vt-mix DB="$bad"
+  else
+    not_made vt-mix-slvt "cannot swap cells to SLVT (see $work/swap_slvt.log)"
+  fi
+  expect_failure vt-mix-rvt "VT MIX FAIL: .*RVT [0-9.]+% \(at least" \
+    env LEAKAGE_ECO=1 make --no-print-directory check-vt-mix DB="$database"
+}
+
+# CLOCK TREE
+# The placed database has no tree yet.
+bad_clock_tree() {
+  need_database clock-tree || return
+  expect_failure clock-tree "CLOCK TREE FAIL: .*tree is not built" \
+    env -u IDEAL_CLOCKS make --no-print-directory check-clock-tree CTS_DB="$database"
+}
+
+# FLOORPLAN
+# Two neighbours on the west edge trade places in one copy. In another, a
+# capture memory is turned to R0 on the same footprint.
+bad_floorplan() {
+  local pins=$work/floorplan_pins.odb
+  local orient=$work/floorplan_orient.odb
+  need_database floorplan || return
+  rm -f "$pins" "$orient"
+  cat > "$work/swap_pins.tcl" <<'EOF'
+read_db $::env(DB)
+set block [ord::get_db_block]
+set shapes {}
+foreach name {s_valid s_first} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL" || [llength [$bterm getBPins]] != 1} {
+    error "no single pin $name"
+  }
+  set pin [lindex [$bterm getBPins] 0]
+  set box [lindex [$pin getBoxes] 0]
+  lappend shapes [list $bterm [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$pin getPlacementStatus]]
+}
+foreach shape $shapes other [lreverse $shapes] {
+  lassign $shape bterm
+  lassign $other - layer x0 y0 x1 y1 status
+  odb::dbBPin_destroy [lindex [$bterm getBPins] 0]
+  set pin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $pin $layer $x0 $y0 $x1 $y1
+  $pin setPlacementStatus $status
+  puts "[$bterm getName] moved to $y0 to $y1"
+}
+write_db $::env(BAD_DB)
+EOF
+  if DB=$database BAD_DB=$pins "${openroad_edit[@]}" "$work/swap_pins.tcl" > "$work/swap_pins.log" 2>&1 && [ -f "$pins" ]; then
+    expect_failure floorplan-pins "FAIL +west pins in the listed order \([1-9]" \
+      make --no-print-directory check-floorplan DB="$pins"
+  else
+    not_made floorplan-pins "cannot swap the pins (see $work/swap_pins.log)"
+  fi
+
+  cat > "$work/turn_macro.tcl" <<'EOF'
+read_db $::env(DB)
+set turned 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128" && [string match *capture_x* [$inst getName]]} {
+    puts "[$inst getName] [$inst getOrient] turned to R0"
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    lassign [$inst getLocation] x y
+    $inst setOrient R0
+    $inst setLocation $x $y
+    $inst setPlacementStatus $status
+    incr turned
+  }
+}
+if {$turned != 1} {
+  error "$turned capture memories match *capture_x*"
+}
+write_db $::env(BAD_DB)
+EOF
+  if DB=$database BAD_DB=$orient "${openroad_edit[@]}" "$work/turn_macro.tcl" > "$work/turn_macro.log" 2>&1 && [ -f "$orient" ]; then
+    expect_failure floorplan-orient "FAIL +\S*capture_x\S* R180 .*\(R0 " \
+      make --no-print-directory check-floorplan DB="$orient"
+  else
+    not_made floorplan-orient "cannot turn the macro (see $work/turn_macro.log)"
+  fi
+}
+
+# CONSTRAINTS
+# The check reads the SDC from constraints/ under the working directory, so
+# it runs in a copy of the tree whose functional SDC names a port that the
+# design does not have.
+bad_constraints() {
+  local tree=$work/constraints_tree
+  need_database constraints || return
+  rm -rf "$tree"
+  mkdir -p "$tree"
+  cp -r flow constraints "$tree"/ || { not_made constraints "cannot copy the tree"; return; }
+  echo 'set_input_delay {*}$core_edge -max 400 [get_ports {s_valid s_strobe}]' >> "$tree/constraints/sre_func.sdc"
+  expect_failure constraints "FAIL sdc: .*s_strobe" \
+    env -C "$tree" DB="$(realpath "$database")" MODE=func openroad -exit -no_init "$(realpath scripts/check_constraints.tcl)"
+}
+
+for check in "${checks[@]}"; do
+  case $check in
+    scan) bad_scan ;;
+    reset) bad_reset ;;
+    vt-mix) bad_vt_mix ;;
+    clock-tree) bad_clock_tree ;;
+    floorplan) bad_floorplan ;;
+    constraints) bad_constraints ;;
+    *) not_made "$check" "no such check" ;;
+  esac
+done
+
+if [ $failures -gt 0 ]; then
+  echo "BAD INPUTS FAIL: $failures"
+  exit 1
+fi
+echo "BAD INPUTS PASS: every check failed on its bad input"
