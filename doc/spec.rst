@@ -298,13 +298,27 @@ core of (7,540 + 4,213) / 0.54 = 21,770 µm², about 104 µm by 209 µm with the
 long edges west and east.
 
 The design as built is larger. At E = 4 synthesis gives 65,188 cells and
-7,702 µm², and placement 63,947 cells (run R3). The floorplan script derives
-the outline from the synthesized area: it adds the scan flops' extra width,
-grows the sum by 16% for repair and the clock tree, adds the macros and
-divides by 54% utilization. A 2:1 core with a 1.08 µm margin then gives a die
-of 114.858 µm by 227.610 µm. Cell area grows by 8 to 24% from the scan netlist to
-routing, so the outline is fixed at RTL freeze from the routed cell area of the
-first full pass.
+7,702 µm², and placement 63,947 cells (run R3). For the first full pass the
+floorplan script derived the outline from the synthesized area: it adds the
+scan flops' extra width, grows the sum by 16% for repair and the clock tree,
+adds the macros and divides by 54% utilization. A 2:1 core with a 1.08 µm
+margin gave a die of 114.858 µm by 227.610 µm.
+
+The routed design of that pass (run R7) holds 8,759 µm² of standard cells,
+taps included, and 4,213 µm² of macros, 12,972 µm² in all, which is 51.1% of
+its core. We fix the outline from this area at 54% utilization:
+
+============ ============ ============ ============
+Outline      Width (µm)   Height (µm)  Area (µm²)
+============ ============ ============ ============
+Core         109.620      219.240      24,033
+Die          111.780      221.400      24,748
+============ ============ ============ ============
+
+The core width is a whole number of 0.054 µm sites and its height a whole
+number of 0.27 µm rows, and the die adds the 1.08 µm margin on every side.
+The routed area gives 53.97% of this core. The floorplan takes this outline
+from the next layout on.
 
 Placement
 ~~~~~~~~~

@@ -139,22 +139,10 @@ proc report_clock_tree {name} {
   close $stream
 }
 
-# Routed length of the signal and clock nets.
-proc report_wire_length {name} {
+# Routed wire length by layer.
+proc report_routed_length {name} {
   global stage_dir
-  set length 0
-  set nets 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-      continue
-    }
-    incr length [[$net getWire] getLength]
-    incr nets
-  }
-  set stream [open $stage_dir/reports/$name.rpt a]
-  puts $stream [format "wire_length_um %.0f on %d nets" [microns $length] $nets]
-  close $stream
-  puts [format "%s: wire_length_um %.0f on %d nets" $name [microns $length] $nets]
+  tee -quiet -append -file $stage_dir/reports/$name.rpt {report_wire_length -net [get_nets *] -detailed_route -summary}
 }
 
 # The router writes its congestion report only when edges overflow. The

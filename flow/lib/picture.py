@@ -33,10 +33,12 @@ def show(layer, datatype, colour, dither):
     properties.dither_pattern = dither
     view.insert_layer(view.end_layers(), properties)
 
-# Later layers are drawn over earlier ones: cell boundaries, memories, then
-# the M8 and M9 straps.
-show(100, 0, 0x8fc08f, 0)
-show(1000, 0, 0x5070b0, 0)
+# Later layers are drawn over earlier ones: cell boundaries, the signal
+# layers M2 to M7, memories, then the M8 and M9 straps.
+show(100, 0, 0xd8e8d8, 0)
+for layer, colour in ((20, 0x9fc0df), (30, 0x8fd08f), (40, 0xe0b060), (50, 0xd07070), (60, 0xa070c0), (70, 0x60a0a0)):
+    show(layer, 0, colour, 0)
+show(1000, 0, 0x3050a0, 0)
 show(80, 0, 0x7030a0, 3)
 show(90, 0, 0xc07020, 3)
 

@@ -14,6 +14,7 @@ while {[gets $stream line] >= 0} {
   }
   foreach source $sources {
     regsub {^net:} $source {} source
+    set source [string map {\\ {}} $source]
     if {[string match *:* $source]} {
       continue
     }

@@ -62,4 +62,4 @@ foreach corner {SS FF} {
 }
 report_clock_tree 6_final_tree
 report_stage 6_final
-report_wire_length 6_final
+report_routed_length 6_final

@@ -42,4 +42,4 @@ foreach corner {SS FF} {
 }
 report_clock_tree 5_route_tree
 report_stage 5_route
-report_wire_length 5_route
+report_routed_length 5_route
