@@ -229,8 +229,10 @@ foreach edge {west "east south" "east north"} {
         if {$y >= $my0 && $y <= $my1} { set over 1 }
       }
       if {$layer ne [expr {$over ? "M6" : "M4"}]} { incr wrong_layer }
+      # Port and hold buffers stand between a pin and its write pin once the
+      # tree is built, up to five on each side of the input register.
       if {[string match s_data* $name]} {
-        set iterm [feeds_write_pin $name $captures]
+        set iterm [feeds_write_pin $name $captures 16]
         if {$iterm eq ""} {
           incr misaligned
         } else {

@@ -59,10 +59,10 @@ proc read_pin_order {file} {
 
 # The write pin (wd_in) of one of the given macros that a port feeds, through
 # at most a few cells and never through a clock pin, or "" if none.
-proc feeds_write_pin {port macros} {
+proc feeds_write_pin {port macros {levels 5}} {
   set block [ord::get_db_block]
   set nets [list [[$block findBTerm $port] getNet]]
-  for {set depth 0} {$depth < 5} {incr depth} {
+  for {set depth 0} {$depth < $levels} {incr depth} {
     set next {}
     foreach net $nets {
       foreach iterm [$net getITerms] {
