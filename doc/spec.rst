@@ -385,6 +385,14 @@ Scan and clock gating
   enabled only while its unit works, and one per register bank, enabled by
   writes.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 12ec628: the files under ``rtl/`` and
+``design.json`` as they stand there, with ``NUM_ENGINES`` = 4. They are
+unchanged since. From here on an RTL change needs a reason from a report, a
+review or a failing test, and is recorded with it.
+
 Model studies
 -------------
 
