@@ -111,7 +111,7 @@ eco: $(BUILD)/5_2_eco.odb
 # FILL, VIEWS AND STREAM
 # The stage writes the database, DEF and netlist, streams the GDS with
 # KLayout and draws the layout picture.
-$(STAMPS)/final: $(BUILD)/5_2_eco.odb flow/stages/final.tcl flow/lib/stream.py flow/lib/picture.py \
+$(STAMPS)/final: $(BUILD)/5_2_eco.odb flow/stages/final.tcl flow/lib/stream.py flow/lib/wire_shapes.py flow/lib/picture.py \
     flow/lib/query.tcl $(SDC) $(OPENROAD_LIB) FORCE
 	$(stamp)
 

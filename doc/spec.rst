@@ -317,8 +317,8 @@ Die          111.780      221.400      24,748
 
 The core width is a whole number of 0.054 µm sites and its height a whole
 number of 0.27 µm rows, and the die adds the 1.08 µm margin on every side.
-The routed area gives 53.97% of this core. The floorplan takes this outline
-from the next layout on.
+The routed area gives 53.97% of this core. The floorplan uses this outline
+from run R8 on.
 
 Placement
 ~~~~~~~~~
@@ -337,7 +337,9 @@ Placement
   the lag bus running north and south from the sum.
 - Spectrum memories: four macros against the east edge at mid-height, in two
   columns facing a shared channel at least 15 µm wide (west column MY, east
-  column R0, flush with the core edge). Only the read-modify-write logic sits in
+  column R0, flush with the core edge). The two memories of a column stand
+  1.08 µm apart, because abutted, the lowest pin of the upper one lies under
+  the M4 spacing from the lower one's obstruction. Only the read-modify-write logic sits in
   that channel.
 - East strips north and south of the spectrum block: the squarers and readout
   multiplexers, the peak tracker, the controller, the register port and the

@@ -4,7 +4,7 @@ import sys
 import pya
 
 # Arguments come from klayout -rd: design, def_file, gds_file, lef_files,
-# cell_gds_files, technology and allow_empty.
+# cell_gds_files, technology, wire_shapes and allow_empty.
 technology_file = technology
 lefs = lef_files.split()
 cell_streams = cell_gds_files.split()
@@ -34,6 +34,22 @@ for cell in layout.each_cell():
         cell.clear()
 for stream in cell_streams:
     layout.read(stream)
+
+# WIRE SEGMENTS
+# Every routed segment of the database is added as a rectangle on its layer,
+# because the DEF reader drops the extension at a joined path's short end.
+layer_numbers = dict((name, (int(number), int(datatype))) for name, number, datatype in
+                     re.findall(r"'(M\d) : (\d+)/(\d+)'", open(technology_file).read()))
+segments = 0
+with open(wire_shapes) as stream:
+    for line in stream:
+        name, x0, y0, x1, y1 = line.split()
+        if name not in layer_numbers:
+            sys.exit(f"STREAM no GDS layer for {name}")
+        index = layout.layer(pya.LayerInfo(*layer_numbers[name]))
+        top.shapes(index).insert(pya.DBox(float(x0), float(y0), float(x1), float(y1)))
+        segments += 1
+print(f"STREAM {segments} wire segments added from the database")
 
 # TOP CELL ONLY
 result = pya.Layout()

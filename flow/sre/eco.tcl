@@ -12,9 +12,9 @@ while {[gets $stream line] >= 0} {
   if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
     continue
   }
-  foreach source $sources {
+  # Names keep their escapes, as the database holds them.
+  foreach source [regexp -all -inline {\S+} $sources] {
     regsub {^net:} $source {} source
-    set source [string map {\\ {}} $source]
     if {[string match *:* $source]} {
       continue
     }
@@ -26,6 +26,123 @@ while {[gets $stream line] >= 0} {
 }
 close $stream
 puts "ECO [llength $eco_reroute_nets] nets named by route markers: [join $eco_reroute_nets { }]"
+
+# SLEW
+# Extracted, about 30 pins of high-fanout nets ended up to 9 ps over the
+# kit's 320 ps limit (run R7), so the nets are repaired with 10% to spare.
+repair_design -slew_margin 10
+
+# RESET INPUTS IN SHIFT MODE
+# In shift mode the reset pins are timed as inputs at the registers' mean
+# clock arrival, and the first stage of each reset synchronizer is clocked up
+# to 55 ps after the mean. Its hold failed by up to 44 ps at SS and 34 ps at
+# FF (run R7). The flow times the functional mode, where the resets are
+# crossings without a hold check, so two delay cells (about 50 ps each at SS
+# and 29 ps at FF) go in front of each first stage.
+set reset_inputs [get_pins {*reset_sync.u_sync.first_stage*/D}]
+if {[llength $reset_inputs] != 2} {
+  error "found [llength $reset_inputs] reset synchronizer inputs, not 2"
+}
+set delay_cell HB4xp67_ASAP7_75t_[lindex $vt_flavours 0]
+foreach pin $reset_inputs {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set name [regsub -all {\W+} [$inst getName] _]
+  lassign [$inst getLocation] x y
+  foreach stage {1 2} {
+    insert_buffer -buffer_cell $delay_cell -load_pins $pin -location [list [microns $x] [microns $y]] \
+      -buffer_name reset_hold_${name}_$stage -net_name reset_hold_${name}_$stage
+  }
+}
+
+# CLOCK LEAVES
+# A leaf net whose clock slew is high is cut into groups of sinks that span
+# at most 40 um along its longer side, and each further group gets a buffer
+# of the leaf's master at its centroid. One leaf of the first pass spanned
+# both capture memories (195 um) and clocked 11 registers with up to 88 ps of
+# slew at SS, over sign-off's 60 ps at TT (run R7). Leaves that spanned up to
+# 60 um stayed under 36 ps.
+set leaf_slew_limit_ps 50
+set leaf_span 40.0
+proc centroid {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+set slow_leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  if {$driver eq "" || ![string match clkbuf_leaf* [$driver getName]] || [llength $sinks] < 2} {
+    continue
+  }
+  set worst 0.0
+  foreach iterm $sinks {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  if {$worst > $leaf_slew_limit_ps} {
+    lappend slow_leaves [list $net $driver $sinks $worst]
+  }
+}
+
+foreach leaf $slow_leaves {
+  lassign $leaf net driver sinks worst
+  set box [$net getTermBBox]
+  set axis [expr {[$box dx] >= [$box dy] ? 0 : 1}]
+  set keyed {}
+  foreach iterm $sinks {
+    lappend keyed [list [lindex [[$iterm getInst] getLocation] $axis] $iterm]
+  }
+  set groups {}
+  set group {}
+  set start 0
+  foreach entry [lsort -integer -index 0 $keyed] {
+    lassign $entry position iterm
+    if {[llength $group] > 0 && [microns [expr {$position - $start}]] > $leaf_span} {
+      lappend groups $group
+      set group {}
+    }
+    if {[llength $group] == 0} {
+      set start $position
+    }
+    lappend group $iterm
+  }
+  lappend groups $group
+  $driver setLocation {*}[centroid [lindex $groups 0]]
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    incr index
+    set buffer [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split$index]
+    set split_net [odb::dbNet_create $block [$net getName]_split$index]
+    $split_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $split_net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $split_net
+    }
+    $buffer setLocation {*}[centroid $group]
+    $buffer setPlacementStatus PLACED
+  }
+  puts [format "ECO split %s (%d sinks, %.1f ps at SS) into groups of %s" [$net getName] \
+    [llength $sinks] $worst [join [lmap group $groups {llength $group}] ", "]]
+}
 
 # TIMING
 # Repair works on the extracted parasitics of the routed design. Hold keeps a

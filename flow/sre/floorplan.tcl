@@ -30,15 +30,8 @@ proc place_inside {inst orientation x y} {
 }
 
 # OUTLINE
-# The core is sized from the synthesized netlist. The scan swap widens every
-# flop from DFFHQNx1 to SDFHx1, repair and the clock tree then add 8 to 24%
-# of cell area before routing (area_growth takes the middle), and the macros
-# come on top. That area at the target utilization, in a 2:1 outline with the
-# long edges west and east, gives the core. The plan's 52,000 cells gave about
-# 105 x 210 um; the size follows the netlist and is printed below.
 set cell_area 0.0
 set macro_area 0.0
-set flop_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -46,22 +39,12 @@ foreach inst [$block getInsts] {
   } else {
     set cell_area [expr {$cell_area + [master_area $master]}]
   }
-  if {[string match DFFHQN* [$master getName]]} {
-    incr flop_count
-  }
 }
-set scan_growth [expr {[master_area [[ord::get_db] findMaster SDFHx1_ASAP7_75t_L]] \
-  - [master_area [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_L]]}]
-set routed_cell_area [expr {($cell_area + $flop_count * $scan_growth) * $area_growth}]
-set core_area [expr {($routed_cell_area + $macro_area) / $target_utilization}]
-set site_width 0.054
 set row_height 0.27
-set core_width [expr {ceil(sqrt($core_area / $aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width * $aspect_ratio / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $die_margin}]
 set die_height [expr {$core_height + 2 * $die_margin}]
-puts [format "FLOORPLAN cells %.0f um2, scan growth %.0f um2, macros %.0f um2, die %.3f x %.3f um" \
-  $cell_area [expr {$flop_count * $scan_growth}] $macro_area $die_width $die_height]
+puts [format "FLOORPLAN cells %.0f um2, macros %.0f um2, die %.3f x %.3f um" \
+  $cell_area $macro_area $die_width $die_height]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
@@ -88,15 +71,19 @@ place_inside $capture_y MY $core_x0 [expr {$core_y1 - $capture_height}]
 # SPECTRUM MEMORIES
 # Two columns against the east edge at mid-height, pins facing a shared
 # channel: the west column mirrored, the east column in R0 flush with the core.
+# The two memories of a column stand 1.08 um apart. Abutted, the lowest pin
+# of the northern one lay 48 nm from the southern one's obstruction on M4,
+# under the spacing rule, and no route to it was clean.
 set spectra [macros_of fakeram7_256x32]
 set spectrum_width [microns [[[lindex $spectra 0] getMaster] getWidth]]
 set spectrum_height [microns [[[lindex $spectra 0] getMaster] getHeight]]
+set spectrum_gap 1.08
 set middle [expr {($core_y0 + $core_y1) / 2}]
 set east_column [expr {$core_x1 - $spectrum_width}]
 set west_column [expr {$east_column - $spectrum_channel - $spectrum_width}]
 foreach inst $spectra column {west west east east} level {south north south north} {
   set x [expr {$column eq "west" ? $west_column : $east_column}]
-  set y [expr {$level eq "south" ? $middle - $spectrum_height : $middle}]
+  set y [expr {$level eq "south" ? $middle - $spectrum_gap / 2 - $spectrum_height : $middle + $spectrum_gap / 2}]
   place_inside $inst [expr {$column eq "west" ? "MY" : "R0"}] $x $y
 }
 
@@ -237,8 +224,8 @@ foreach port $west_pins {
 # EAST PINS
 # The register port, clocks, resets and scan sit in two groups on M4, just
 # south and just north of the spectrum memories.
-set spectrum_south [expr {$middle - $spectrum_height}]
-set spectrum_north [expr {$middle + $spectrum_height}]
+set spectrum_south [expr {$middle - $spectrum_gap / 2 - $spectrum_height}]
+set spectrum_north [expr {$middle + $spectrum_gap / 2 + $spectrum_height}]
 set east_pitch 0.48
 set south_pins [dict get $pin_order "east south"]
 set north_pins [dict get $pin_order "east north"]

@@ -5,20 +5,20 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Sized for 3% static drop (21 mV at TT) on each rail with about 60 mW: the
-# logic at 1.125 GHz (tens of mW) and 14 mW of macros, about 85 mA over
-# 22,000 um2. Fed from every M9 strap, the worst cell then sees about 1.5 mV on
-# the rails between M5 straps at 10.8 um, 1.5 mV each on M5 and its vias
-# between M6 straps at 10.8 um, and 2 to 3 mV on each of M6 and M7 between
-# straps at 21.6 um, about 10 mV in all, which leaves room for twice the power.
+# Sized for 3% static drop (21 mV at TT) on each rail. With M7 to M9 at a
+# 21.6 um pitch, sign-off read 53 mV on VDD and 43 mV on VSS (run R7), worst
+# over the spectrum memories and the logic south of them, where the last M9
+# strap of each rail lay 14 to 22 um to the west. Elsewhere the drop was 10 to
+# 15 mV. M7 to M9 now share the 10.8 um pitch of M5 and M6, which puts an M9
+# strap of each rail over the east column and halves every path up the grid.
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 5.4
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -21,9 +21,12 @@ set abc_driver BUFx2_ASAP7_75t_L
 set abc_load_ff 3.898
 
 # FLOORPLAN
+# The core is fixed from the routed cell area of the first full pass
+# (8,759 um2 of cells and 4,213 um2 of macros) at the target utilization, 2:1
+# with the long edges west and east.
 set target_utilization 0.54
-set area_growth 1.16
-set aspect_ratio 2.0
+set core_width 109.620
+set core_height 219.240
 set die_margin 1.08
 set macro_halo 2.0
 set min_channel 14.0

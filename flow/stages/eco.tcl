@@ -8,10 +8,10 @@ read_flow_constraints
 set_dont_use $repair_dont_use
 
 # EXTRACTED TIMING
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $stage_dir/5_2_eco_before.spef
+# The route stage's parasitics are read, because extracting here would drop
+# the router's patches from the database that this stage writes.
 foreach corner {SS FF} {
-  read_spef -corner $corner $stage_dir/5_2_eco_before.spef
+  read_spef -corner $corner $stage_dir/5_route.spef
 }
 report_clock_tree 5_2_eco_before
 

@@ -29,7 +29,10 @@ write_verilog -remove_cells [list FILLER*_ASAP7_75t_* TAPCELL_ASAP7_75t_*] $stag
 # GDS
 # The kit's cells are kept as instances. Its macros ship no GDS, so they stay
 # empty cells with their names.
+exec env DB=$stage_dir/6_final.odb WIRE_SHAPES=$stage_dir/6_final_wires.txt \
+  openroad -python -exit flow/lib/wire_shapes.py >@ stdout 2>@ stderr
 exec klayout -zz -r flow/lib/stream.py \
+  -rd wire_shapes=$stage_dir/6_final_wires.txt \
   -rd design=$design \
   -rd technology=$platform_dir/KLayout/asap7.lyt \
   -rd def_file=$stage_dir/6_final.def \
