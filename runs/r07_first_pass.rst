@@ -97,8 +97,8 @@ floorplan check first failed on the sample pins' alignment, because its
 search from a pin to the write pin stopped after five cells, and the hold
 buffers of the tree put more between them; it now searches sixteen.
 
-Fixes for the next pass
------------------------
+Fixes for the next pass (run R8)
+--------------------------------
 
 - A 1.08 µm gap between the two memories of each spectrum column, and the
   outline fixed at 54% of the routed area (specification, floorplan).
@@ -108,4 +108,5 @@ Fixes for the next pass
 - ECO edits: ``repair_design`` with a 10% slew margin, two delay cells in
   front of each reset synchronizer's first stage, and leaf nets with clock
   slew over 50 ps at SS cut into groups of at most 40 µm.
-- The 11 GDS stubs are not yet addressed.
+- The stream adds every routed segment of the database as a rectangle, so
+  the joined path ends keep their metal.

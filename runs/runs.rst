@@ -15,12 +15,21 @@ R2  5ea499a     synthesis   +138.7   --       --        --       --  7,702    E 
 R3  5ea499a     placement   +26.5    0        --        --       --  8,277    63,947 cells, ideal clocks
 R3  5ea499a     trial route −12.6    −23.8    --        0        --  8,277    global route only
 R5  4a8cfe7     placement   +23.4    0        --        --       --  7,861    mapping only, netlist wrong
-R7  4357f0d     placement   +26.5    0        --        --       --  8,277    67,468 cells, taps included
-R7  4357f0d     clock tree  +27.5    0        +13.1     --       --  8,724    2,762 hold buffers
-R7  4357f0d     global rte  +6.1     0        +15.0     0        --  8,759    71,459 cells
-R7  4357f0d     det. route  +24.4    0        +9.7      --       2   8,759    extracted, M4 pin spacing
+R7  6b9f77e     placement   +26.5    0        --        --       --  8,277    67,468 cells, taps included
+R7  6b9f77e     clock tree  +27.5    0        +13.1     --       --  8,724    2,762 hold buffers
+R7  6b9f77e     global rte  +6.1     0        +15.0     0        --  8,759    71,459 cells
+R7  6b9f77e     det. route  +24.4    0        +9.7      --       2   8,759    extracted, M4 pin spacing
+R7  6b9f77e     sign-off    +19.2    0        −43.9     --       \*  8,656    FAIL, 7 checks (record R7)
+R8  9824538     placement   +31.8    0        --        --       --  8,284    outline fixed at 54%
+R8  9824538     clock tree  +24.9    0        +9.7      --       --  8,755    3,010 hold cells
+R8  9824538     global rte  +4.3     0        +15.0     0        --  8,761
+R8  9824538     det. route  +9.9     0        +5.1      --       0   8,761
+R8  9824538     ECO         +15.4    0        +5.0      --       0   8,762    leaf split, reset delays
+R8  9824538     sign-off    +12.3    0        +5.0      --       0   8,664    all checks pass (record R8)
 === =========== =========== ======== ======== ========= ======== === ======== ========================================
 
 Records: ``r01_engine_count.rst``, ``r02_abc_script.rst``,
 ``r03_placement.rst``, ``r04_bench.rst``, ``r05_abc_library.rst``,
-``r06_own_checks.rst``, ``r07_first_pass.rst``.
+``r06_own_checks.rst``, ``r07_first_pass.rst``, ``r08_second_pass.rst``.
+In the sign-off rows the hold column is the worst of both modes and all
+corners, and \* marks 21,563 judged DRC markers and 2 router markers.
