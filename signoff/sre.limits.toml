@@ -26,7 +26,7 @@ uncertainty_ns = [0.008, 0.027]
 
 # FRONT-END EDGE
 [[timing.port]]
-name = ["s_valid", "s_data", "res_ready"]
+name = ["s_valid", "s_first", "s_data", "res_ready"]
 modes = ["func"]
 input_ns = [0.0, 0.400]
 
@@ -73,3 +73,9 @@ macro_mw = { fakeram_256x128 = 4.0, fakeram7_256x32 = 1.5 }
 figure = "cycles_per_pass"
 value = "bench_search_cycles / bench_search_passes"
 max = 2090
+
+# OUTLINE
+# 2:1 at 54% utilization, fixed at RTL freeze: die 111.780 um x 221.400 um
+[[goal]]
+figure = "die_area_um2"
+max = 24750

@@ -41,12 +41,6 @@ reason = "scan flops are swapped in and stitched by the flow after placement; th
 workload = "test=workload"
 
 # PORTS BEYOND THE LOCKED LIST
-# s_first marks beat 0 of a record and is timed as the sample port it belongs to.
-[[timing.port]]
-name = ["s_first"]
-modes = ["func"]
-input_ns = [0.0, 0.400]
-
 # In functional mode scan_en is 0, so a chain's input reaches no register and
 # its output is the last flop of the chain. Chain 0 runs on csr_clk and takes
 # the register port's budget, chains 1 to 15 run on clk and take the sample
