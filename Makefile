@@ -111,7 +111,7 @@ eco: $(BUILD)/5_2_eco.odb
 # FILL, VIEWS AND STREAM
 # The stage writes the database, DEF and netlist, streams the GDS with
 # KLayout and draws the layout picture.
-$(STAMPS)/final: $(BUILD)/5_2_eco.odb flow/stages/final.tcl flow/lib/stream.py flow/lib/wire_shapes.py flow/lib/picture.py \
+$(STAMPS)/final: $(BUILD)/5_2_eco.odb flow/stages/final.tcl flow/lib/stream.py flow/lib/wire_shapes.py flow/lib/picture.py flow/lib/units.py \
     flow/lib/query.tcl $(SDC) $(OPENROAD_LIB) FORCE
 	$(stamp)
 
@@ -188,6 +188,9 @@ signoff: $(BUILD)/6_final.odb
 	$(MAKE) --no-print-directory check-clock-tree CTS_DB=$(BUILD)/6_final.odb \
 	  CTS_SPEF=$(BUILD)/6_final.spef || status=1; \
 	exit $$status
+
+# LEAKAGE ECO AND HAND-OFF VIEWS
+-include make/*.mk
 
 early: $(BUILD)/3_place.odb
 	@if [ -f signoff/$(DESIGN).toml ]; then \

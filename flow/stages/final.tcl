@@ -41,21 +41,10 @@ exec klayout -zz -r flow/lib/stream.py \
   -rd cell_gds_files=[join [kit_gds]] \
   -rd allow_empty=^fakeram >@ stdout 2>@ stderr
 
-# PICTURE
-set macro_boxes {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend macro_boxes [format "%.3f %.3f %.3f %.3f" [microns [$box xMin]] [microns [$box yMin]] \
-      [microns [$box xMax]] [microns [$box yMax]]]
-  }
-}
-exec klayout -zz -r flow/lib/picture.py \
-  -rd design=$design \
-  -rd gds_file=$stage_dir/6_final.gds \
-  -rd macro_boxes=[join $macro_boxes {;}] \
-  -rd picture=$stage_dir/reports/layout.png \
-  -rd height=600 >@ stdout 2>@ stderr
+# PICTURE AND CELLS BY UNIT
+exec env DB=$stage_dir/6_final.odb PICTURE=$stage_dir/reports/layout.png \
+  UNIT_TABLE=$stage_dir/reports/6_final_units.txt \
+  openroad -python -exit flow/lib/picture.py >@ stdout 2>@ stderr
 
 # REPORTS
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
