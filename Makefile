@@ -127,8 +127,8 @@ DB ?= $(BUILD)/3_place.odb
 
 check-constraints:
 	@mkdir -p $(LOGS)
-	DB=$(DB) MODE=func openroad -exit -no_init scripts/check_constraints.tcl
-	DB=$(DB) MODE=shift openroad -exit -no_init scripts/check_constraints.tcl
+	DB=$(DB) MODE=func SDC=constraints/sre_func.sdc openroad -exit -no_init scripts/check_constraints.tcl
+	DB=$(DB) MODE=shift SDC=constraints/sre_shift.sdc openroad -exit -no_init scripts/check_constraints.tcl
 
 check-floorplan:
 	DB=$(DB) openroad -exit -no_init scripts/check_floorplan.tcl
@@ -137,7 +137,7 @@ check-scan:
 	scripts/scan_shift/run.sh $(DB) $(BUILD)/reports/scan_chains.txt
 
 check-reset:
-	scripts/reset_sim/run.sh
+	RTL_ROOT=. scripts/reset_sim/run.sh
 
 check-vt-mix:
 	DB=$(DB) openroad -exit -no_init scripts/check_vt_mix.tcl

@@ -76,24 +76,43 @@ EOF
 
 # RESET SIMULATION
 # The copy's result register keeps res_valid through reset, so res_valid is
-# unknown once the reset ends.
+# unknown once the reset ends. The faulty module moves to a file that only the
+# copy's design.json names, so the check must take its file list from the
+# copy. A second copy has no design.json at all.
 bad_reset() {
   local copy=$work/rtl_copy
-  rm -rf "$copy"
-  mkdir -p "$copy"
+  local bare=$work/rtl_copy_bare
+  rm -rf "$copy" "$bare"
+  mkdir -p "$copy" "$bare"
   cp -r rtl design.json "$copy"/ || { not_made reset "cannot copy the RTL"; return; }
-  python3 - "$copy/rtl/sre_result.sv" <<'EOF' || { not_made reset "cannot remove the reset of valid"; return; }
+  python3 - "$copy" <<'EOF' || { not_made reset "cannot remove the reset of valid"; return; }
+import json
+import os
 import sys
 
-path = sys.argv[1]
+root = sys.argv[1]
+path = os.path.join(root, "rtl/sre_result.sv")
 text = open(path).read()
 reset = "    if (reset) begin\n      valid <= 1'b0;\n"
 if text.count(reset) != 1:
     sys.exit(f"{path}: the reset of valid is not where it was")
-open(path, "w").write(text.replace(reset, "    if (reset) begin\n"))
+os.remove(path)
+open(os.path.join(root, "rtl/sre_result_no_reset.sv"), "w").write(text.replace(reset, "    if (reset) begin\n"))
+
+design_path = os.path.join(root, "design.json")
+design = json.load(open(design_path))
+files = design["files"]
+if files.count("rtl/sre_result.sv") != 1:
+    sys.exit(f"{design_path} does not name rtl/sre_result.sv once")
+files[files.index("rtl/sre_result.sv")] = "rtl/sre_result_no_reset.sv"
+json.dump(design, open(design_path, "w"), indent=2)
 EOF
   expect_failure reset "res_valid is X|RESET SIM FAIL: [0-9]+ of" \
     env RTL_ROOT="$copy" WORK="$work/reset_sim" scripts/reset_sim/run.sh
+
+  cp -r rtl "$bare"/ || { not_made reset-design "cannot copy the RTL"; return; }
+  expect_failure reset-design "RESET SIM FAIL: no \S*design.json" \
+    env RTL_ROOT="$bare" WORK="$work/reset_sim_bare" scripts/reset_sim/run.sh
 }
 
 # VT MIX
@@ -226,18 +245,17 @@ EOF
 }
 
 # CONSTRAINTS
-# The check reads the SDC from constraints/ under the working directory, so
-# it runs in a copy of the tree whose functional SDC names a port that the
-# design does not have.
+# The check is given a copy of the functional SDC that names a port the design
+# does not have, and then an SDC file that does not exist.
 bad_constraints() {
-  local tree=$work/constraints_tree
+  local sdc=$work/sre_func_bad.sdc
   need_database constraints || return
-  rm -rf "$tree"
-  mkdir -p "$tree"
-  cp -r flow constraints "$tree"/ || { not_made constraints "cannot copy the tree"; return; }
-  echo 'set_input_delay {*}$core_edge -max 400 [get_ports {s_valid s_strobe}]' >> "$tree/constraints/sre_func.sdc"
+  cp constraints/sre_func.sdc "$sdc" || { not_made constraints "cannot copy the SDC"; return; }
+  echo 'set_input_delay {*}$core_edge -max 400 [get_ports {s_valid s_strobe}]' >> "$sdc"
   expect_failure constraints "FAIL sdc: .*s_strobe" \
-    env -C "$tree" DB="$(realpath "$database")" MODE=func openroad -exit -no_init "$(realpath scripts/check_constraints.tcl)"
+    env DB="$database" MODE=func SDC="$sdc" openroad -exit -no_init scripts/check_constraints.tcl
+  expect_failure constraints-missing "FAIL sdc: cannot read" \
+    env DB="$database" MODE=func SDC="$work/sre_func_missing.sdc" openroad -exit -no_init scripts/check_constraints.tcl
 }
 
 for check in "${checks[@]}"; do

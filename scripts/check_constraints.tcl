@@ -10,15 +10,38 @@ proc fail {message} {
   incr failures
 }
 
+# A missing or broken SDC ends the check at once, because check_setup would
+# then list every endpoint.
+proc stop {message} {
+  global failures mode
+  fail $message
+  puts "check_constraints $mode: $failures failures"
+  exit 1
+}
+
 read_kit SS $::env(DB)
 
 # CONSTRAINTS READ CLEANLY
-# Any warning while the mode's SDC is read, above all an object that matches
-# nothing, is a failure.
-tee -quiet -variable sdc_output [list source constraints/sre_$mode.sdc]
-foreach line [split $sdc_output "\n"] {
-  if {[regexp {WARNING|ERROR|Warning|Error} $line]} {
-    fail "sdc: $line"
+# SDC lists the mode's files, read in order. Any warning while they are read,
+# above all an object that matches nothing, is a failure.
+set sdc_files {}
+if {[info exists ::env(SDC)]} {
+  set sdc_files $::env(SDC)
+}
+if {[llength $sdc_files] == 0} {
+  stop "sdc: no SDC file given for mode $mode"
+}
+foreach sdc $sdc_files {
+  if {![file readable $sdc]} {
+    stop "sdc: cannot read $sdc"
+  }
+  if {[catch {tee -quiet -variable sdc_output [list source $sdc]} message]} {
+    stop "sdc: $sdc stopped: $message"
+  }
+  foreach line [split $sdc_output "\n"] {
+    if {[regexp {WARNING|ERROR|Warning|Error} $line]} {
+      fail "sdc: $sdc: $line"
+    }
   }
 }
 

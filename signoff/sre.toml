@@ -40,6 +40,15 @@ reason = "scan flops are swapped in and stitched by the flow after placement; th
 [power]
 workload = "test=workload"
 
+# CLOCK GATE RULE
+# A checker bound into the kit's clock gate cell holds the unit gates closed
+# while the core is idle. The top-level bench may not look inside the design,
+# so the rule runs as a bench of its own, for coverage and mutants.
+[[extra_bench]]
+top = "sre_tb"
+files = ["tb/sre_tb_model.sv", "tb/sre_tb_if.sv", "tb/sre_tb_bench.sv", "tb/sre_tb.sv", "tb/sre_tb_gates.sv"]
+plusargs = ["+test=registers +seed=6 +gate_rule"]
+
 # PORTS BEYOND THE LOCKED LIST
 # In functional mode scan_en is 0, so a chain's input reaches no register and
 # its output is the last flop of the chain. Chain 0 runs on csr_clk and takes

@@ -2,6 +2,13 @@ package sre_tb_bench;
 
   import sre_tb_model::*;
 
+  // CLOCK GATE RULE
+  // units_idle is set while no unit may run. sre_tb_gate_rule, bound into every clock gate cell by its own
+  // bench, counts the unit gates and checks them in these cycles. +gate_rule makes a run require both.
+  bit units_idle = 1'b0;
+  int unit_gates = 0;
+  longint idle_gate_checks = 0;
+
   class bench;
 
     // REGISTER MAP
@@ -102,6 +109,8 @@ package sre_tb_bench;
     longint request_core_cycle = 0;
     longint start_core_cycle = 0;
     int engines = 6;
+    bit idle_until_start = 1'b0;        // no CONTROL write since the first reset
+    bit gate_rule = 1'b0;
 
     function new(virtual sre_tb_if pins);
       this.pins = pins;
@@ -112,6 +121,10 @@ package sre_tb_bench;
     int checks = 0;
 
     task finish_run();
+      if (gate_rule) begin
+        check(unit_gates == engines + 3, $sformatf("%0d unit clock gates found for %0d engines", unit_gates, engines));
+        check(idle_gate_checks > 0, "no unit clock gate was checked while the core was idle");
+      end
       if (errors == 0) begin
         $display("%0d checks passed", checks);
         $display("BENCH PASS");
@@ -197,6 +210,7 @@ package sre_tb_bench;
     endfunction
 
     function void core_drive();
+      units_idle = idle_until_start && !core_in_reset;
       if (!feed_presenting) begin
         if (feed.size() > 0 && (feed_mode == FEED_FULL || $urandom_range(99, 0) < feed_percent))
           feed_presenting = 1'b1;
@@ -371,6 +385,8 @@ package sre_tb_bench;
       pins.csr_we = write;
       pins.csr_addr = address;
       pins.csr_wdata = data;
+      if (write && address == ADDRESS_CONTROL)
+        idle_until_start = 1'b0;
       request_core_cycle = core_cycle;
       acknowledged = 1'b0;
       read_data = '0;
@@ -1391,6 +1407,7 @@ package sre_tb_bench;
 
       void'($value$plusargs("period_ns=%f", period_ns));
       void'($value$plusargs("test=%s", test_name));
+      gate_rule = $test$plusargs("gate_rule");
       if ($value$plusargs("seed=%d", seed))
         void'($urandom(seed));
       $display("test %s, clk period %0.4f ns", test_name, period_ns);
@@ -1406,6 +1423,7 @@ package sre_tb_bench;
       pins.csr_rst_n = 1'b1;
       csr_checks = 1'b1;
       csr_wait(2);
+      idle_until_start = 1'b1;
       pins.rst_n = 1'b1;
       core_checks = 1'b1;
       core_wait(4);

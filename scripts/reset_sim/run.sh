@@ -13,10 +13,14 @@ fail() {
 mkdir -p "$work" || fail "cannot create $work"
 
 # SOURCES
-# RTL_ROOT reads the files that design.json names from a copy of the tree,
-# such as one with a fault put in by hand.
-rtl_files=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') \
-  || fail "cannot read the file list of design.json"
+# RTL_ROOT is the checkout to judge, which may be a copy with a fault put in by
+# hand. Its own design.json names the RTL files, so the list and the files
+# always come from the same tree.
+design=$rtl_root/design.json
+[ -f "$design" ] || fail "no $design"
+rtl_files=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design") \
+  || fail "cannot read the file list of $design"
+[ -n "$rtl_files" ] || fail "$design names no RTL files"
 sources=()
 for file in $rtl_files; do
   [ -f "$rtl_root/$file" ] || fail "no RTL file $rtl_root/$file"
