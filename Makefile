@@ -24,6 +24,11 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# A stage's scripts are found by following its script's references to other
+# project files (scripts/stage_inputs.py). A named file that is missing leaves
+# a prerequisite that no rule makes, so make stops.
+stage_inputs = $(shell python3 scripts/stage_inputs.py $(1) || echo stage-input-missing)
+
 define run_stage
 	@mkdir -p $(LOGS)
 	@echo "$(1): $(LOGS)/$(1).log"
@@ -32,7 +37,7 @@ define run_stage
 endef
 
 # SYNTHESIS
-$(STAMPS)/synth: design.json $(RTL) flow/stages/synth.tcl flow/lib/merge_liberty.py $(SETUP) FORCE
+$(STAMPS)/synth: design.json $(RTL) $(call stage_inputs,flow/stages/synth.tcl) FORCE
 	$(stamp)
 
 $(BUILD)/1_synth.v: $(STAMPS)/synth
@@ -42,8 +47,7 @@ $(BUILD)/1_synth.v: $(STAMPS)/synth
 synth: $(BUILD)/1_synth.v
 
 # FLOORPLAN AND POWER GRID
-$(STAMPS)/floorplan: $(BUILD)/1_synth.v flow/stages/floorplan.tcl flow/sre/floorplan.tcl \
-    flow/sre/pdn.tcl flow/sre/pin_order.txt flow/lib/query.tcl $(SDC) $(OPENROAD_LIB) FORCE
+$(STAMPS)/floorplan: $(BUILD)/1_synth.v $(call stage_inputs,flow/stages/floorplan.tcl) FORCE
 	$(stamp)
 
 $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan
@@ -52,8 +56,7 @@ $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan
 floorplan: $(BUILD)/2_floorplan.odb
 
 # GLOBAL PLACEMENT, SCAN AND PORT BUFFERS
-$(STAMPS)/gplace: $(BUILD)/2_floorplan.odb flow/stages/global_place.tcl flow/lib/scan.tcl \
-    $(SDC) $(OPENROAD_LIB) FORCE
+$(STAMPS)/gplace: $(BUILD)/2_floorplan.odb $(call stage_inputs,flow/stages/global_place.tcl) FORCE
 	$(stamp)
 
 $(BUILD)/3_1_gplace.odb: $(STAMPS)/gplace
@@ -62,7 +65,7 @@ $(BUILD)/3_1_gplace.odb: $(STAMPS)/gplace
 gplace: $(BUILD)/3_1_gplace.odb
 
 # REPAIR AND DETAILED PLACEMENT
-$(STAMPS)/place: $(BUILD)/3_1_gplace.odb flow/stages/place.tcl $(SDC) $(OPENROAD_LIB) FORCE
+$(STAMPS)/place: $(BUILD)/3_1_gplace.odb $(call stage_inputs,flow/stages/place.tcl) FORCE
 	$(stamp)
 
 $(BUILD)/3_place.odb: $(STAMPS)/place
@@ -71,7 +74,7 @@ $(BUILD)/3_place.odb: $(STAMPS)/place
 place: $(BUILD)/3_place.odb
 
 # CLOCK TREE
-$(STAMPS)/cts: $(BUILD)/3_place.odb flow/stages/cts.tcl flow/sre/clock.tcl flow/lib/query.tcl $(SDC) $(OPENROAD_LIB) FORCE
+$(STAMPS)/cts: $(BUILD)/3_place.odb $(call stage_inputs,flow/stages/cts.tcl) FORCE
 	$(stamp)
 
 $(BUILD)/4_cts.odb: $(STAMPS)/cts
@@ -80,7 +83,7 @@ $(BUILD)/4_cts.odb: $(STAMPS)/cts
 cts: $(BUILD)/4_cts.odb
 
 # GLOBAL ROUTE AND TIMING REPAIR
-$(STAMPS)/grt: $(BUILD)/4_cts.odb flow/stages/global_route.tcl $(SDC) $(OPENROAD_LIB) FORCE
+$(STAMPS)/grt: $(BUILD)/4_cts.odb $(call stage_inputs,flow/stages/global_route.tcl) FORCE
 	$(stamp)
 
 $(BUILD)/5_1_grt.odb: $(STAMPS)/grt
@@ -89,7 +92,7 @@ $(BUILD)/5_1_grt.odb: $(STAMPS)/grt
 grt: $(BUILD)/5_1_grt.odb
 
 # DETAILED ROUTE
-$(STAMPS)/route: $(BUILD)/5_1_grt.odb flow/stages/route.tcl flow/lib/query.tcl $(SDC) $(OPENROAD_LIB) FORCE
+$(STAMPS)/route: $(BUILD)/5_1_grt.odb $(call stage_inputs,flow/stages/route.tcl) FORCE
 	$(stamp)
 
 $(BUILD)/5_route.odb: $(STAMPS)/route
@@ -100,7 +103,7 @@ route: $(BUILD)/5_route.odb
 # ECO ON THE ROUTED DATABASE
 # Timing is repaired on extracted parasitics, and the nets that the route's
 # markers name are routed again.
-$(STAMPS)/eco: $(BUILD)/5_route.odb flow/stages/eco.tcl flow/sre/eco.tcl $(SDC) $(OPENROAD_LIB) FORCE
+$(STAMPS)/eco: $(BUILD)/5_route.odb $(call stage_inputs,flow/stages/eco.tcl) FORCE
 	$(stamp)
 
 $(BUILD)/5_2_eco.odb: $(STAMPS)/eco
@@ -111,8 +114,7 @@ eco: $(BUILD)/5_2_eco.odb
 # FILL, VIEWS AND STREAM
 # The stage writes the database, DEF and netlist, streams the GDS with
 # KLayout and draws the layout picture.
-$(STAMPS)/final: $(BUILD)/5_2_eco.odb flow/stages/final.tcl flow/lib/stream.py flow/lib/wire_shapes.py flow/lib/picture.py flow/lib/units.py \
-    flow/lib/query.tcl $(SDC) $(OPENROAD_LIB) FORCE
+$(STAMPS)/final: $(BUILD)/5_2_eco.odb $(call stage_inputs,flow/stages/final.tcl) FORCE
 	$(stamp)
 
 $(BUILD)/6_final.odb: $(STAMPS)/final
@@ -178,9 +180,13 @@ ci: ci-flow $(BUILD)/3_place.odb
 # A clean checkout is built to GDS, the sign-off command judges it, and the
 # project's own checks run on the final database. Every check runs, and the
 # target fails if any of them failed.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, which
+# later runs of the same design must then match.
+SIGNOFF_ARGS ?=
+
 signoff: $(BUILD)/6_final.odb
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) || status=1; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN) || status=1; \
 	$(MAKE) --no-print-directory check-scan DB=$(BUILD)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-reset || status=1; \
 	$(MAKE) --no-print-directory check-floorplan DB=$(BUILD)/6_final.odb || status=1; \

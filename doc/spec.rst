@@ -297,12 +297,37 @@ repair and the clock tree, about 7,540 µm². The macros add
 core of (7,540 + 4,213) / 0.54 = 21,770 µm², about 104 µm by 209 µm with the
 long edges west and east.
 
-The design as built is larger. At E = 4 synthesis gives 65,188 cells and
-7,702 µm², and placement 63,947 cells (run R3). For the first full pass the
-floorplan script derived the outline from the synthesized area: it adds the
-scan flops' extra width, grows the sum by 16% for repair and the clock tree,
-adds the macros and divides by 54% utilization. A 2:1 core with a 1.08 µm
-margin gave a die of 114.858 µm by 227.610 µm.
+The design as built is larger, and the planned size is corrected to about
+68,000 placed standard cells at E = 4. Synthesis gives 65,188 cells and
+7,702 µm² (run R2). The routed block of run R8 places 68,064 standard cells
+(8,664 µm²) and 3,346 taps. The lag unit and the engines hold two thirds of
+them:
+
+============== ========= ====== ===== ====== ====== ========
+Unit           Registers Logic  Hold  Repair Cells  Area µm²
+============== ========= ====== ===== ====== ====== ========
+Lag unit       1,889     17,712 334   679    20,614 2,608
+Engines (4)    2,624     25,250 759   549    29,182 3,587
+Power units    520       7,649  135   212    8,516  1,008
+Peak tracker   362       1,130  263   109    1,864  279
+Controller     336       1,697  142   37     2,212  306
+Ingress        276       337    1,024 273    1,910  245
+Register port  417       822    201   88     1,528  253
+Result port    252       553    119   112    1,036  155
+Crossings      20        13     11    2      46     9
+Clock tree                                   890    167
+Shared buffers                  90    162    252    45
+Tie cells                                    14     1
+============== ========= ====== ===== ====== ====== ========
+
+Each register is counted in the unit that its RTL path names, and every
+other cell in the unit of the registers that it drives (``flow/lib/units.py``,
+which the finish stage runs). E = 4 is the smallest engine count that the
+plan allows, so the count cannot come nearer 52,000 through E. The lag unit
+and the power units do not scale with E, and an engine adds about 7,300
+cells. Hold repair adds about 3,000 delay cells, a third of them on the
+sample inputs, whose registers are clocked after the port budget's
+reference.
 
 The routed design of that pass (run R7) holds 8,759 µm² of standard cells,
 taps included, and 4,213 µm² of macros, 12,972 µm² in all, which is 51.1% of

@@ -1,8 +1,8 @@
 include = "signoff/sre.limits.toml"
 design = "design.json"
 
-# The layout judged is the final one. CI judges the globally placed one
-# (-D layout=3_1_gplace), so that a wrong netlist shows before routing.
+# The layout judged is the final one. CI proves the placed netlist
+# (-D layout=3_place), so that a wrong netlist shows before routing.
 [vars]
 layout = "6_final"
 

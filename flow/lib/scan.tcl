@@ -149,9 +149,17 @@ proc stitch_scan_chains {count report} {
     }
     set out_port [$block findBTerm "scan_out\[$chain\]"]
     set old_net [$out_port getNet]
+    set old_name [$old_net getName]
     $out_port disconnect
     $out_port connect $previous
     remove_dead_drivers $old_net
+
+    # A tie net that still has other loads would keep the port's name, and a
+    # netlist written from here would join it to the port.
+    set stale [$block findNet $old_name]
+    if {$stale ne "NULL" && $stale ne [$out_port getNet] && [string match {scan_out\[*} $old_name]} {
+      $stale rename scan_out_tie
+    }
     puts $stream [format "%d %d %s %s %s" $chain [llength $flops] \
       [expr {[llength $flops] % 2 ? "yes" : "no"}] \
       [[lindex $flops 0] getName] [[lindex $flops end] getName]]
@@ -186,4 +194,171 @@ proc remove_dead_drivers {net} {
     odb::dbNet_destroy $net
     set net $upstream
   }
+}
+
+# CHAIN ENDS
+# In functional mode a chain's first flop is timed from scan_in and its last
+# to scan_out, so both count among the clock's port registers and must be
+# clocked near its mean. Once the tree stands, an end that is clocked more than
+# limit_ps from the mean is swapped with the flop among the nearest window
+# flops of the same chain whose clock comes closest to the mean.
+
+proc chain_flops {chain} {
+  set net [net_of_port "scan_in\[$chain\]"]
+  set flops {}
+  while {$net ne "NULL"} {
+    set next "NULL"
+    set buffer "NULL"
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* $master]} {
+        set next $inst
+      } elseif {[llength $flops] == 0 && [$iterm isInputSignal] && [string match BUF* $master]} {
+        set buffer $inst
+      }
+    }
+    if {$next ne "NULL"} {
+      lappend flops $next
+      set net [[$next findITerm QN] getNet]
+    } elseif {$buffer ne "NULL"} {
+      set net [[$buffer findITerm Y] getNet]
+    } else {
+      break
+    }
+  }
+  return $flops
+}
+
+proc scan_input_net {flops index chain} {
+  if {$index == 0} {
+    return [[[lindex $flops 0] findITerm SI] getNet]
+  }
+  return [[[lindex $flops [expr {$index - 1}]] findITerm QN] getNet]
+}
+
+# The loads that the chain's last flop drives toward scan_out: the port
+# itself or its output buffer
+proc scan_output_loads {net chain} {
+  set loads {}
+  set port [[ord::get_db_block] findBTerm "scan_out\[$chain\]"]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] eq [$port getNet]} {
+        lappend loads $iterm
+      }
+    }
+  }
+  return $loads
+}
+
+# Moves the flop at index to the end of the chain (or to its start when
+# to_start is 1) and returns the new order.
+proc move_chain_flop {flops index chain to_start} {
+  set block [ord::get_db_block]
+  set flop [lindex $flops $index]
+  set last [expr {[llength $flops] - 1}]
+  if {(!$to_start && $index == $last) || ($to_start && $index == 0)} {
+    return $flops
+  }
+  set input_net [scan_input_net $flops $index $chain]
+  set output_net [[$flop findITerm QN] getNet]
+  set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set tail_loads [scan_output_loads [[[lindex $flops $last] findITerm QN] getNet] $chain]
+
+  # Close the gap that the flop leaves
+  if {$index < $last} {
+    set successor [[lindex $flops [expr {$index + 1}]] findITerm SI]
+    $successor disconnect
+    $successor connect $input_net
+  } else {
+    foreach load [scan_output_loads $output_net $chain] {
+      $load disconnect
+      $load connect $input_net
+    }
+  }
+
+  set si [$flop findITerm SI]
+  $si disconnect
+  if {$to_start} {
+    set head [[lindex $flops 0] findITerm SI]
+    set head_net [$head getNet]
+    $head disconnect
+    $head connect $output_net
+    $si connect $head_net
+    return [concat [list $flop] [lreplace $flops $index $index]]
+  }
+  set tail_net [[[lindex $flops $last] findITerm QN] getNet]
+  foreach load $tail_loads {
+    $load disconnect
+    $load connect $output_net
+  }
+  $si connect $tail_net
+  return [concat [lreplace $flops $index $index] [list $flop]]
+}
+
+proc flop_clock_arrival {inst corner clock} {
+  set vertex [lindex [[get_pins "[$inst getName]/CLK"] vertices] 0]
+  set paths [$vertex path_iterator rise max]
+  set latest ""
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock (?:prop|ideal)\)} [$path tag] -> path_corner path_clock]} {
+      continue
+    }
+    if {$path_corner eq $corner && $path_clock eq $clock} {
+      set time [expr {[$path arrival] * 1e12}]
+      if {$latest eq "" || $time > $latest} {
+        set latest $time
+      }
+    }
+  }
+  $paths finish
+  if {$latest eq ""} {
+    error "no $clock arrival at [$inst getName] at $corner"
+  }
+  return $latest
+}
+
+proc balance_chain_ends {count report corner limit_ps window} {
+  global sync_first_stage
+  set stream [open $report w]
+  puts $stream "# chain length inverting first last"
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set flops [chain_flops $chain]
+    set clock [expr {$chain == 0 ? "csr_clk" : "clk"}]
+    set mean [mean_clock_arrival $clock $corner]
+    foreach end {last first} {
+      set size [llength $flops]
+      set range [expr {$end eq "last" ? [list [expr {max(0, $size - $window)}] [expr {$size - 1}]] : [list 0 [expr {min($size, $window) - 1}]]}]
+      set end_index [expr {$end eq "last" ? $size - 1 : 0}]
+      set offset [expr {abs([flop_clock_arrival [lindex $flops $end_index] $corner $clock] - $mean)}]
+      if {$offset <= $limit_ps} {
+        continue
+      }
+      set best $end_index
+      set best_offset $offset
+      for {set index [lindex $range 0]} {$index <= [lindex $range 1]} {incr index} {
+        set inst [lindex $flops $index]
+        if {$end eq "last" && [string match $sync_first_stage [$inst getName]]} {
+          continue
+        }
+        set candidate [expr {abs([flop_clock_arrival $inst $corner $clock] - $mean)}]
+        if {$candidate < $best_offset} {
+          set best $index
+          set best_offset $candidate
+        }
+      }
+      puts [format "SCAN chain %d %s flop %s %.1f ps from the mean, replaced by %s at %.1f ps" $chain $end \
+        [[lindex $flops $end_index] getName] $offset [[lindex $flops $best] getName] $best_offset]
+      set flops [move_chain_flop $flops $best $chain [expr {$end eq "first"}]]
+    }
+    puts $stream [format "%d %d %s %s %s" $chain [llength $flops] \
+      [expr {[llength $flops] % 2 ? "yes" : "no"}] \
+      [[lindex $flops 0] getName] [[lindex $flops end] getName]]
+  }
+  close $stream
 }

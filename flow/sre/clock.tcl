@@ -35,7 +35,7 @@ repair_clock_nets
 
 # MACROS ON THE REGISTER TREE
 # Each memory gets a BUFx4 of its own at its clock pin. The buffer hangs on
-# the branch macro_clock_level buffers above the leaf nearest the pin, among
+# the branch the master's macro_clock_levels buffers above the leaf nearest the pin, among
 # the leaves of the net that clocked the memory. The buffer and its wire then
 # take about the delay of the levels skipped, so the memory is clocked near
 # the registers' mean, and never far after it, which would cost hold at its
@@ -100,7 +100,8 @@ foreach entry $clocked_macros {
     error "no leaf of [$net getName] for [[$pin getInst] getName]"
   }
   set branch [[$nearest findITerm A] getNet]
-  for {set level 1} {$level < $macro_clock_level} {incr level} {
+  set levels [dict get $macro_clock_levels [[[$pin getInst] getMaster] getName]]
+  for {set level 1} {$level < $levels} {incr level} {
     set upper [net_driver $branch]
     if {$upper eq "NULL" || ![string match BUF* [[$upper getMaster] getName]]} {
       break

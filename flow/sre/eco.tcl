@@ -145,10 +145,14 @@ foreach leaf $slow_leaves {
 }
 
 # TIMING
-# Repair works on the extracted parasitics of the routed design. Hold keeps a
-# small margin over the 8 ps uncertainty, because sign-off extracts on its
-# own and read a few ps apart from the flow.
-set eco_hold_margin_ps 3
+# Repair works on the extracted parasitics of the routed design. The block
+# is handed over with 10 ps of hold at every corner, because a flat timing of
+# the top reads hold inside a block 4 to 6 ps worse than the block alone, and
+# sign-off's own extraction reads up to 2 ps apart from the flow. Hold repair
+# keeps setup at least 10 ps clear. Most endpoints under the margin after
+# routing are scan shift paths (QN to SI), which have setup to spare.
+set eco_hold_margin_ps 12
+set eco_setup_margin_ps 10
 repair_timing -setup -setup_margin 0 -verbose
 unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $eco_hold_margin_ps -verbose
+repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin $eco_setup_margin_ps -verbose

@@ -56,8 +56,15 @@ set hold_margin_ps 15
 set hold_cells "*/HB*xp67_ASAP7_75t_[lindex $vt_flavours 0]"
 # Hung one level above the leaves, the memories were clocked 367 to 395 ps at
 # SS against the registers' mean of 338, and hold took 3,284 buffers. Two
-# levels up gave 337 to 368 ps against 341, and 2,762 buffers.
-set macro_clock_level 2
+# levels up gave 337 to 368 ps against 341, and 2,762 buffers. The spectrum
+# memories hang a level higher still, because their inputs come from the power
+# units' gated branch, clocked about 15 ps early at FF, and their reads have
+# over 400 ps to spare (run R8: hold +5.0 ps at FF into u_spectrum_2).
+set macro_clock_levels {fakeram_256x128 2 fakeram7_256x32 3}
+
+# SCAN CHAIN ENDS
+set chain_end_limit_ps 10
+set chain_end_window 40
 
 # ROUTING
 # At the platform's flat 0.25, the global route of the placed design used

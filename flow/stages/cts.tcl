@@ -1,5 +1,6 @@
 source flow/lib/openroad.tcl
 source flow/lib/query.tcl
+source flow/lib/scan.tcl
 
 # Setup is judged at SS and hold at SS and FF, with the macros' one view in
 # both corners.
@@ -20,6 +21,10 @@ read_flow_constraints
 estimate_parasitics -placement
 report_clock_tree 4_1_tree
 detailed_placement
+
+# SCAN CHAIN ENDS
+estimate_parasitics -placement
+balance_chain_ends $scan_chains $stage_dir/reports/scan_chains.txt SS $chain_end_limit_ps $chain_end_window
 
 # REPAIR
 # Hold is repaired with the scan paths timed (scan_en free) and with margin

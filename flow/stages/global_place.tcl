@@ -1,4 +1,5 @@
 source flow/lib/openroad.tcl
+source flow/lib/query.tcl
 source flow/lib/scan.tcl
 
 read_kit SS $stage_dir/2_floorplan.odb
@@ -14,6 +15,7 @@ swap_scan_flops
 # GLOBAL PLACEMENT
 remove_buffers
 global_placement -timing_driven -routability_driven -density $place_density
+source flow/sre/engine_nco.tcl
 
 # SCAN CHAINS
 stitch_scan_chains $scan_chains $stage_dir/reports/scan_chains.txt
