@@ -3,11 +3,12 @@ set -u
 
 database=${DB:-build/sre/3_place.odb}
 chain_report=${CHAIN_REPORT:-build/sre/reports/scan_chains.txt}
+views=${VIEWS_DIR:-build/views}
 work=build/checks/bad_inputs
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 openroad_edit=(openroad -exit -no_init -threads 1)
 checks=("$@")
-[ ${#checks[@]} -gt 0 ] || checks=(scan reset vt-mix clock-tree floorplan constraints)
+[ ${#checks[@]} -gt 0 ] || checks=(scan reset vt-mix clock-tree floorplan constraints views)
 
 mkdir -p "$work" || exit 1
 failures=0
@@ -258,6 +259,46 @@ bad_constraints() {
     env DB="$database" MODE=func SDC="$work/sre_func_missing.sdc" openroad -exit -no_init scripts/check_constraints.tcl
 }
 
+# HAND-OFF VIEWS
+# Each case is a copy of the delivered views, linked file by file, with one
+# file damaged: the fast functional model cut off halfway, the LEF without
+# the pin s_first, and the fast model replaced by the slow one under the fast
+# one's name, as a writer with both corners loaded would have made it.
+bad_views() {
+  local good name
+  [ -f "$views/sre.lef" ] || { not_made views "no views in $views (make views)"; return; }
+  good=$(realpath "$views")
+  for name in truncated lef corners; do
+    rm -rf "$work/views_$name"
+    mkdir -p "$work/views_$name"
+    for file in "$good"/*.*; do
+      ln -s "$file" "$work/views_$name/"
+    done
+  done
+
+  local lib=$work/views_truncated/sre_func_FF.lib
+  rm "$lib"
+  head -c $(($(stat -c %s "$good/sre_func_FF.lib") / 2)) "$good/sre_func_FF.lib" > "$lib"
+  expect_failure views-truncated "FAIL +sre_func_FF.lib reads" \
+    make --no-print-directory check-views VIEWS_DIR="$work/views_truncated" VIEW_MODES=func
+
+  local lef=$work/views_lef/sre.lef
+  rm "$lef"
+  awk '/^  PIN s_first$/ { skip = 1 } !skip { print } /^  END s_first$/ { skip = 0 }' "$good/sre.lef" > "$lef"
+  if grep -q "PIN s_first" "$lef" || ! grep -q "PIN s_valid" "$lef"; then
+    not_made views-lef "cannot remove the pin s_first from the LEF"
+  else
+    expect_failure views-lef "FAIL +every port has a LEF pin \(1 missing: s_first" \
+      make --no-print-directory check-views VIEWS_DIR="$work/views_lef" VIEW_MODES=func
+  fi
+
+  lib=$work/views_corners/sre_func_FF.lib
+  rm "$lib"
+  sed 's/^library (sre_func_SS)/library (sre_func_FF)/' "$good/sre_func_SS.lib" > "$lib"
+  expect_failure views-corners "FAIL +.*clock-to-output falls from corner to corner" \
+    make --no-print-directory check-views VIEWS_DIR="$work/views_corners" VIEW_MODES=func
+}
+
 for check in "${checks[@]}"; do
   case $check in
     scan) bad_scan ;;
@@ -266,6 +307,7 @@ for check in "${checks[@]}"; do
     clock-tree) bad_clock_tree ;;
     floorplan) bad_floorplan ;;
     constraints) bad_constraints ;;
+    views) bad_views ;;
     *) not_made "$check" "no such check" ;;
   esac
 done
