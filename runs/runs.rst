@@ -26,10 +26,12 @@ R8  9824538     global rte  +4.3     0        +15.0     0        --  8,761
 R8  9824538     det. route  +9.9     0        +5.1      --       0   8,761
 R8  9824538     ECO         +15.4    0        +5.0      --       0   8,762    leaf split, reset delays
 R8  9824538     sign-off    +12.3    0        +5.0      --       0   8,664    all checks pass (record R8)
+R9  68d49fa     sign-off    +12.3    0        +5.0      --       0   8,664    clean make signoff, equal to R8
 === =========== =========== ======== ======== ========= ======== === ======== ========================================
 
 Records: ``r01_engine_count.rst``, ``r02_abc_script.rst``,
 ``r03_placement.rst``, ``r04_bench.rst``, ``r05_abc_library.rst``,
-``r06_own_checks.rst``, ``r07_first_pass.rst``, ``r08_second_pass.rst``.
+``r06_own_checks.rst``, ``r07_first_pass.rst``, ``r08_second_pass.rst``,
+``r09_clean_rebuild.rst``.
 In the sign-off rows the hold column is the worst of both modes and all
 corners, and \* marks 21,563 judged DRC markers and 2 router markers.
