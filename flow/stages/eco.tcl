@@ -36,10 +36,34 @@ foreach net [$block getNets] {
   dict set before [$net getName] [net_pins $net]
 }
 
+set placed_before [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set placed_before [$inst getName] "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+  }
+}
+
 # EDITS
 global_route -start_incremental
 source flow/sre/eco.tcl
+
+# LEGALIZATION
+# Cells that the edits left alone are locked, so that only new, resized and
+# moved cells are placed. Legalizing everything moved neighbours and sent
+# 1,015 nets back to the router, whose pin access then failed on an untouched
+# scan enable pin (DRT-1231, run R10).
+set locked {}
+dict for {name place} $placed_before {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]" eq $place} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # WIRES TO REDO
