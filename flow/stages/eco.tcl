@@ -49,18 +49,29 @@ source flow/sre/eco.tcl
 
 # LEGALIZATION
 # Cells that the edits left alone are locked, so that only new, resized and
-# moved cells are placed. Legalizing everything moved neighbours and sent
-# 1,015 nets back to the router, whose pin access then failed on an untouched
-# scan enable pin (DRT-1231, run R10).
+# moved cells are placed, and those keep a free site on each side. Legalized
+# all together and abutted, the new cells moved neighbours, sent 1,015 nets
+# back to the router and took the pin access of an untouched scan enable pin
+# (DRT-1231, run R10). Locked alone, they still took it.
 set locked {}
-dict for {name place} $placed_before {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL" && "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]" eq $place} {
+set moved {}
+foreach inst [$block getInsts] {
+  set place [expr {[dict exists $placed_before [$inst getName]] ? [dict get $placed_before [$inst getName]] : ""}]
+  if {$place ne "" && "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]" eq $place} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED" || [$inst getPlacementStatus] eq "NONE"} {
+    lappend moved [$inst getName]
   }
 }
+puts "ECO [llength $moved] new, resized or moved cells to legalize"
+if {[llength $moved] > 0} {
+  set_placement_padding -instances [get_cells $moved] -left 1 -right 1
+}
 detailed_placement
+if {[llength $moved] > 0} {
+  set_placement_padding -instances [get_cells $moved] -left 0 -right 0
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
