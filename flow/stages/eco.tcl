@@ -90,61 +90,39 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
+
+# The router can stop on a pin of an untouched net that finds no access point
+# among the wires around it (DRT-1231, run R10). The Makefile then runs the
+# stage again with the pins that the log named, and their nets are routed
+# again as well.
+if {[info exists ::env(ECO_ACCESS_PINS)] && [file exists $::env(ECO_ACCESS_PINS)]} {
+  set stream [open $::env(ECO_ACCESS_PINS) r]
+  foreach pin [split [string trim [read $stream]] "\n"] {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+      puts "ECO $pin had no access point, so its net [$net getName] is routed again"
+    }
+  }
+  close $stream
+}
 puts "ECO $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $stage_dir/reports/5_2_eco_congestion.rpt
 global_connect
 
 # DETAILED ROUTE
-# The router can stop on a pin of an untouched net that finds no access point
-# among the wires around it (DRT-1231, run R10). That pin's net is then routed
-# again too, and the router starts over, at most three times. The stage's log
-# is the only place that names the pin. With no net to route, the router
-# would only search again for the route's own markers, so it is left out and
-# the route's marker report stands.
-proc pins_without_access {log} {
-  set stream [open $log r]
-  set text [read $stream]
-  close $stream
-  set pins {}
-  foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-    if {$pin ni $pins} {
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
-
+# With no net to route, the router would only search again for the route's
+# own markers, so it is left out and the route's marker report stands.
 if {$rerouted > 0} {
-  set log $stage_dir/logs/5_2_eco.log
-  set handled {}
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $stage_dir/reports/5_2_eco_drc.rpt -verbose 1} message]} {
-      break
-    }
-    set found 0
-    if {$attempt <= 3 && [file exists $log]} {
-      foreach pin [pins_without_access $log] {
-        if {$pin in $handled} {
-          continue
-        }
-        lappend handled $pin
-        set slash [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-        if {$inst eq "NULL"} {
-          continue
-        }
-        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr found
-          puts "ECO $pin has no access point, so its net [$net getName] is routed again"
-        }
-      }
-    }
-    if {$found == 0} {
-      error $message
-    }
-  }
+  detailed_route \
+    -output_drc $stage_dir/reports/5_2_eco_drc.rpt \
+    -verbose 1
 } else {
   file copy -force $stage_dir/reports/5_route_drc.rpt $stage_dir/reports/5_2_eco_drc.rpt
 }
