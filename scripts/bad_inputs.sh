@@ -3,6 +3,8 @@ set -u
 
 database=${DB:-build/sre/3_place.odb}
 chain_report=${CHAIN_REPORT:-build/sre/reports/scan_chains.txt}
+final_database=${FINAL_DB:-build/sre/6_final.odb}
+final_spef=${FINAL_SPEF:-build/sre/6_final.spef}
 views=${VIEWS_DIR:-build/views}
 work=build/checks/bad_inputs
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
@@ -299,6 +301,43 @@ bad_views() {
     make --no-print-directory check-views VIEWS_DIR="$work/views_corners" VIEW_MODES=func
 }
 
+# SLACK AGAINST THE CLOSED DATABASE
+# Every LVT cell of the final database goes to RVT, the critical paths among
+# them, which is the slow swap that the leakage ECO must refuse. The wires
+# stay, so the final parasitics serve the copy too.
+bad_slack() {
+  local bad=$work/slack_all_rvt.odb
+  [ -f "$final_database" ] || { not_made slack "no database $final_database"; return; }
+  [ -f "$final_spef" ] || { not_made slack "no parasitics $final_spef"; return; }
+  rm -f "$bad"
+  cat > "$work/swap_rvt.tcl" <<'EOF'
+read_db $::env(DB)
+set db [ord::get_db]
+set swapped 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[string match FILLER* $name] || [string match TAPCELL* $name]} {
+    continue
+  }
+  if {[regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_R} twin] && [$inst swapMaster [$db findMaster $twin]]} {
+    incr swapped
+  }
+}
+puts "RVT $swapped cells"
+if {$swapped == 0} {
+  error "no LVT cell to swap"
+}
+write_db $::env(BAD_DB)
+EOF
+  if DB=$final_database BAD_DB=$bad "${openroad_edit[@]}" "$work/swap_rvt.tcl" > "$work/swap_rvt.log" 2>&1 && [ -f "$bad" ]; then
+    expect_failure slack "LOWER$|SLACK COMPARE FAIL: [0-9]+ of [0-9]+ worst slacks are lower" \
+      make --no-print-directory compare-slack CLOSED_DB="$final_database" CLOSED_SPEF="$final_spef" \
+        ECO_DB="$bad" ECO_SPEF="$final_spef"
+  else
+    not_made slack "cannot swap cells to RVT (see $work/swap_rvt.log)"
+  fi
+}
+
 for check in "${checks[@]}"; do
   case $check in
     scan) bad_scan ;;
@@ -307,6 +346,7 @@ for check in "${checks[@]}"; do
     clock-tree) bad_clock_tree ;;
     floorplan) bad_floorplan ;;
     constraints) bad_constraints ;;
+    slack) bad_slack ;;
     views) bad_views ;;
     *) not_made "$check" "no such check" ;;
   esac
