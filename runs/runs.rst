@@ -27,11 +27,16 @@ R8  9824538     det. route  +9.9     0        +5.1      --       0   8,761
 R8  9824538     ECO         +15.4    0        +5.0      --       0   8,762    leaf split, reset delays
 R8  9824538     sign-off    +12.3    0        +5.0      --       0   8,664    all checks pass (record R8)
 R9  68d49fa     sign-off    +12.3    0        +5.0      --       0   8,664    clean make signoff, equal to R8
+R10 7a25d5a     placement   +26.4    0        --        --       --  8,329    NCOs beside their engines
+R10 7a25d5a     clock tree  +28.1    0        +6.7      --       --  8,757    2,575 hold cells
+R10 7a25d5a     global rte  +14.9    0        +15.0     0        --  8,790    2,893 hold cells
+R10 7a25d5a     det. route  +47.6    0        +4.6      --       0   8,790
+R10 044b1d7     ECO         --       --       --        --       --  --       DRT-1231, record R10
 === =========== =========== ======== ======== ========= ======== === ======== ========================================
 
 Records: ``r01_engine_count.rst``, ``r02_abc_script.rst``,
 ``r03_placement.rst``, ``r04_bench.rst``, ``r05_abc_library.rst``,
 ``r06_own_checks.rst``, ``r07_first_pass.rst``, ``r08_second_pass.rst``,
-``r09_clean_rebuild.rst``.
+``r09_clean_rebuild.rst``, ``r10_margins.rst``.
 In the sign-off rows the hold column is the worst of both modes and all
 corners, and \* marks 21,563 judged DRC markers and 2 router markers.

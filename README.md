@@ -8,53 +8,66 @@ powers on a 64-bit result bus. It is hardened flat in ASAP7 at 1.125 GHz, with
 two 256×128 capture SRAMs, four 256×32 spectrum SRAMs and four bin engines.
 
 The specification is `doc/spec.rst`, the pins and registers are in
-`doc/interface.rst`, and the design review is in `doc/design_review.rst`.
+`doc/interface.rst`, the design review is in `doc/design_review.rst`, and
+the notes for the DSP top level are in `doc/integration.rst`.
 
-<img src="runs/layout_final.png" alt="Routed layout" height="300">
+<img src="runs/layout_units_r8.png" alt="Routed layout by unit" height="600">
 
-The routed block of run R8 (111.78 µm wide, 221.40 µm tall): capture
-memories on the west edge, the spectrum memories in two columns on the east
-edge, signal layers M2 to M7 and the supply straps on top.
+The routed block of run R8 (111.78 µm wide, 221.40 µm tall), drawn from its
+database with the cells coloured by unit, the six memories, the upper levels
+of the clock tree and the pins; supply straps are left out. Runs R9 and R10
+read it against the data flow (`runs/r09_clean_rebuild.rst`).
 
 ## Status
 
-The RTL is frozen at commit 12ec628 (specification, RTL freeze). The second
-full pass (run R8, commit 9824538) was routed to a GDS, and a whole
-`signoff run signoff/sre.toml` on it, in both modes at SS, TT and FF with
-extracted parasitics, ended **SIGNOFF PASS** (28 checks passed, 6 with nothing to
-judge). Its record is
-`runs/r08_second_pass.rst`, and `runs/signoff.csv` holds its figures. The
-first pass (R7, `runs/r07_first_pass.rst`) failed seven checks; R8 carries
-the fixes for each. R8 was built stage by stage in one build folder, not by
-`make signoff` from a clean checkout, and that whole rebuild has not been
-run yet, so the block counts as signed off only once it repeats this
-verdict.
+The RTL is frozen at commit 12ec628 (specification, RTL freeze).
+
+- **Signed off: R8/R9.** `make signoff` from a fresh clone with an empty
+  build folder (run R9, commit 68d49fa) rebuilt every database of run R8
+  byte for byte and ended **SIGNOFF PASS** (29 checks passed, the record
+  check against R8's figures included, 5 with nothing to judge), with every
+  own check passing (`runs/r09_clean_rebuild.rst`). The table below is
+  R9's.
+- **Margin pass: R10, not finished.** Commits 7a25d5a to 477dc34 place each
+  engine's NCO beside its engine, clock the spectrum memories earlier, end
+  each scan chain on a flop clocked near the mean, and repair hold to 12 ps
+  after routing. Built from a fresh clone, R10 reached a routed database
+  with 0 markers and setup +47.6 ps at SS (R8: +9.9 ps), but its ECO stage
+  stopped on pins without an access point (DRT-1231) on nets that it had
+  not touched; see `runs/r10_margins.rst` for how far it got. Its
+  margins are not yet signed off.
+- **Leakage ECO and views: built on R8's database only.** The ECO stage
+  swapped 51,670 cells to RVT (75.9% RVT, SLVT 0.0%) with no loss of setup
+  or hold at any corner by its own comparison, and `signoff run
+  signoff/sre_leak.toml` on it passed every check except `record`, which
+  needs a first recorded run of that configuration. `make views` wrote and
+  read back every view from R8's closed database.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at SS, extracted | slack ≥ 0 at 888.8 ps | +12.3 ps | R8 sign-off |
-| Hold, both modes, all corners | slack ≥ 0 | +5.0 ps (FF) | R8 sign-off |
-| Port skew at the clk port registers | ≤ 44.4 ps | 43.8 ps | R8 sign-off |
-| Clock slew at TT | ≤ 60 ps | 26.6 ps | R8 sign-off |
-| Static IR drop | ≤ 3% | 1.88% (13.2 mV) | R8 sign-off |
-| DRC, routing rules, LVS | none beyond a stock block's | 0 | R8 sign-off |
-| Power on the workload at TT | (estimate) | 68.0 mW | R8 sign-off |
-| Cycles per pass (B = 144, R = 1) | ≤ 2,090 | 2,059.9 | R8 sign-off |
-| Bench, gate-level simulation | all pass | 14 of 14, 20 of 20 | R8 sign-off |
-| Coverage, lines and branches | ≥ 90% | 99.57%, 99.53% | R8 sign-off |
-| Mutants caught, all and control | ≥ 85%, ≥ 70% | 90%, 90% | R8 sign-off |
-| Synthesized cells | about 52,000 planned | 65,182 | R8 sign-off |
-| Placed standard cells | | 68,064 and 3,346 taps | R8 sign-off |
-| Utilization | 54% | 54.0% | R8 sign-off |
-| Outline (die) | 2:1 at 54% | 111.780 × 221.400 µm | R8 |
-| Clock insertion and skew at the registers | ≤ 444 ps, ≤ 89 ps | 365.0 ps, 73.1 ps | R8 own check |
-| SLVT / RVT share | ≤ 25% / ≥ 30% after the leakage ECO | 0.0% / 0.0% | R8 own check |
+| Setup at SS, extracted | slack ≥ 0 at 888.8 ps | +12.3 ps | R9 sign-off |
+| Hold, both modes, all corners | slack ≥ 0 (hand-off: ≥ 10 ps) | +5.0 ps (FF) | R9 sign-off |
+| Port skew at the clk port registers | ≤ 44.4 ps (hand-off: ≤ 34.4 ps) | 43.8 ps | R9 sign-off |
+| Clock slew at TT | ≤ 60 ps | 26.6 ps | R9 sign-off |
+| Static IR drop | ≤ 3% | 1.88% (13.2 mV) | R9 sign-off |
+| DRC, routing rules, LVS | none beyond a stock block's | 0 | R9 sign-off |
+| Power on the workload at TT | (estimate) | 68.0 mW | R9 sign-off |
+| Cycles per pass (B = 144, R = 1) | ≤ 2,090 | 2,059.9 | R9 sign-off |
+| Bench, gate-level simulation | all pass | 14 of 14, 20 of 20 | R9 sign-off |
+| Coverage, lines and branches | ≥ 90% | 99.57%, 99.53% | R9 sign-off |
+| Mutants caught, all and control | ≥ 85%, ≥ 70% | 90%, 90% (96.7%, 100% with the gate rule bench) | R9 sign-off; CI at 054e44e |
+| Die area (goal) | ≤ 24,750 µm² | 24,748 µm² | R9 sign-off |
+| Synthesized cells | ≤ 104,000 (size check) | 65,182 | R9 sign-off |
+| Placed standard cells | about 68,000 (specification, Size) | 68,064 and 3,346 taps | R9 sign-off |
+| Utilization | 54% | 54.0% | R9 sign-off |
+| Clock insertion and skew at the registers | ≤ 444 ps, ≤ 89 ps | 365.0 ps, 73.1 ps | R9 own check |
+| SLVT / RVT share | ≤ 25% / ≥ 30% after the leakage ECO | 0.0% / 0.0% closed; 0.0% / 75.9% after the ECO on R8 | R9 own check; ECO on R8 |
 
 Paths through the memories and their power are estimates, because their
 views are typical only. The own checks (scan shift through all 16 chains,
 the four-state reset simulation, floorplan and pin order, Vt mix, clock
-tree) passed on the final database of R8, and each is seen to fail on a bad
-input (`runs/r06_own_checks.rst`).
+tree) passed on R9's final database, and each is seen to fail on a bad
+input (`make check-bad-inputs`, `runs/r06_own_checks.rst`).
 
 ## Tools
 
@@ -73,41 +86,52 @@ It synthesizes, floorplans and places the design, checks the constraints and
 the floorplan at global placement, runs the bench, coverage and mutants
 through `signoff run signoff/sre.toml --only lock,design,bench,coverage,mutants`,
 proves the placed netlist against the RTL (`size`, `equiv`, `rtl`), and runs
-`signoff run --early` on the globally placed database.
+`signoff run --early` on the globally placed database. CI passed at commit
+054e44e in 19 minutes.
 
 `make signoff` builds the design from the checkout to GDS (stages `synth`,
 `floorplan`, `gplace`, `place`, `cts`, `grt`, `route`, `eco`, `final`, each
 with its database in `build/sre/`), runs `signoff run signoff/sre.toml` and
 the own checks (`check-scan`, `check-reset`, `check-floorplan`,
-`check-vt-mix`, `check-clock-tree`) on the final database. The flow takes about
-an hour and a half on eight threads, and the sign-off run about 25 minutes. `make check-bad-inputs` shows each own check
-failing on a bad input. `python3 model/make_cases.py` rewrites the bench
-cases from the reference model.
+`check-vt-mix`, `check-clock-tree`), then the leakage ECO (`leak-eco`,
+database in `build/sre_leak/`), its sign-off run and checks
+(`signoff-leak`: `signoff run signoff/sre_leak.toml`, the Vt mix and pin
+order, and `compare-slack` against the closed database), and the hand-off
+views (`views`, into `build/views/`, read back by `check-views`).
+`SIGNOFF_ARGS=--record` records the sign-off figures in `runs/signoff.csv`.
+A stage reruns when the content of any file that its script reads changes
+(`scripts/stage_inputs.py`). R9's flow and sign-off took 2 h 8 min on
+eight threads on a shared machine. `make check-bad-inputs` shows each own
+check failing on a bad input. `python3 model/make_cases.py` rewrites the
+bench cases from the reference model.
 
 ## Open items
 
-- `make signoff` from a clean checkout, which rebuilds R8 and must give
-  SIGNOFF PASS again with the own checks passing.
-- Thin margins in R8: hold at FF is +5.0 ps on a path into a spectrum memory
-  (typical-only view), and the clk port registers spread 43.8 ps about the
-  mean arrival against 44.4 ps. A top level that reads this block can see
-  hold a few ps worse than the block alone.
-- The leakage ECO has not run, so the Vt mix is still all LVT (RVT 0.0%
-  against the 30% floor that applies after it).
-- The design holds 68,064 placed cells against the plan's 52,000; the clock
-  tree has 866 buffers and hold repair about 3,070 cells.
-- Five mutant survivors that no port-visible behaviour shows
-  (`runs/r04_bench.rst`).
-- The locked limits give `cells = 104000`, twice the requirements' planned
-  52,000 placed cells (`signoff/pending`).
-- At global placement the tie net that the RTL's `scan_out[0]` drove keeps
-  the port's name, and the netlist written there confuses the two, so CI
-  proves the netlist after placement, where tie repair renames it.
-- Weaknesses of the own checks: the constraint check takes no SDC path, the
-  reset simulation reads `design.json` from the working tree, not from its
-  copy, the Vt mix judges the RVT floor only with `LEAKAGE_ECO=1`, and the
+- The margin pass R10 is not signed off: its ECO stage stops on pins of
+  untouched nets without an access point (DRT-1231). The stage reruns with
+  each named pin's net routed again, but every rerun named a new pin. Until
+  it passes, the block's hold margin is R9's +5.0 ps at FF (hand-off target
+  10 ps) and its port skew 43.8 ps (target 34.4 ps); both stand in
+  `signoff/pending`.
+- The leakage ECO, its sign-off run (`record` needs its first recorded
+  figures) and the views have run on R8's closed database only, not on a
+  database of the resolving commit, and `make signoff` has not yet run them
+  from a clean checkout. `signoff run --release` has not been run. Release
+  1.0 is therefore not made.
+- The engines placed one north and three south of the lag unit, where the
+  plan asked for two and two; each sits against the lag bus, so this was
+  left as the placer chose.
+- Mutant 23 (bit 25 of an engine's Q accumulator stuck at 0) survives: the
+  offset sum of a pass never reaches 2^25. The clock gate rule that kills
+  the other four survivors runs as an extra bench, which a release does not
+  count (90% and 90% there).
+- The Vt mix judges the RVT floor only with `LEAKAGE_ECO=1`, and the
   clock-tree check with `IDEAL_CLOCKS=1` gives no useful figure before the
   tree.
+- `make check-bad-inputs` needs the views in `build/views` for its views
+  case.
+- The timing models carry nominal arcs: the block's 5% derates are not in
+  them (`doc/integration.rst`).
 - Synthesis merges the Liberty files for ABC, because the installed ABC keeps
   only the last of several (`runs/r05_abc_library.rst`), and the stream adds
   the database's wire segments, because KLayout's DEF reader drops the
