@@ -69,8 +69,39 @@ Three changes followed:
   ``u_csr.f_step[6]/SI``).
 
 The cause is not found. R8's ECO, on another placement, routed 514 nets
-without it. Whether the third attempt finished, and what followed, is
-written below if it did.
+without it. The third attempt, with those three nets routed again (24 nets
+in all), reached 0 markers in four iterations, and the run went on.
 
-Not run: sign-off and the own checks on R10, the leakage ECO and the views on
-R10's database.
+Sign-off
+--------
+
+``signoff run signoff/sre.toml --record`` on R10's final database ended::
+
+    SIGNOFF PASS sre: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+================= ================ ================
+Figure            R9 (= R8)        R10
+================= ================ ================
+Setup slack, SS   +12.3 ps         +45.5 ps
+Hold slack, FF    +5.0 ps          +8.6 ps
+Port skew, clk    43.8 ps          35.8 ps (limit 44.4)
+Clock slew, TT    26.6 ps          39.5 ps
+Static drop, VDD  1.88%            1.46% (10.2 mV)
+Power, TT         68.0 mW          68.0 mW
+Cell area         8,664 µm²        8,695 µm²
+================= ================ ================
+
+The worst hold is now a scan shift path in ``u_capture_x`` (``write_data[89]``
+to ``write_data[92]``, +8.6 ps at FF), between leaves of the capture branch
+that the ECO split; the spectrum memories no longer lead. The worst port
+register is ``u_capture_y.write_data[13]``, 35.8 ps after the mean at SS, on
+the capture branch as well. Both miss the hand-off margins (10 ps of hold,
+10 ps inside the port skew bound) by 1.4 ps and stay in
+``signoff/pending``. The ECO's hold repair to 12 ps is judged on the
+parasitics from before its wires are routed again, which is the likely
+cause of the first; the leaf split, which moves these registers' clock
+after the tree was balanced, is the common factor of both.
+
+The own checks, the leakage ECO and the views on R10's database had not run
+when this record was written. The layout picture of R10 is
+``runs/layout_final.png``: the NCO registers no longer sit at the north edge.

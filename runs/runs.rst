@@ -31,7 +31,8 @@ R10 7a25d5a     placement   +26.4    0        --        --       --  8,329    NC
 R10 7a25d5a     clock tree  +28.1    0        +6.7      --       --  8,757    2,575 hold cells
 R10 7a25d5a     global rte  +14.9    0        +15.0     0        --  8,790    2,893 hold cells
 R10 7a25d5a     det. route  +47.6    0        +4.6      --       0   8,790
-R10 044b1d7     ECO         --       --       --        --       --  --       DRT-1231, record R10
+R10 044b1d7     ECO         +45.5    0        +8.6      --       0   8,695    third attempt, DRT-1231 twice
+R10 044b1d7     sign-off    +45.5    0        +8.6      --       0   8,695    all checks pass (record R10)
 === =========== =========== ======== ======== ========= ======== === ======== ========================================
 
 Records: ``r01_engine_count.rst``, ``r02_abc_script.rst``,

@@ -11,12 +11,13 @@ The specification is `doc/spec.rst`, the pins and registers are in
 `doc/interface.rst`, the design review is in `doc/design_review.rst`, and
 the notes for the DSP top level are in `doc/integration.rst`.
 
-<img src="runs/layout_units_r8.png" alt="Routed layout by unit" height="600">
+<img src="runs/layout_final.png" alt="Routed layout by unit" height="600">
 
-The routed block of run R8 (111.78 µm wide, 221.40 µm tall), drawn from its
-database with the cells coloured by unit, the six memories, the upper levels
-of the clock tree and the pins; supply straps are left out. Runs R9 and R10
-read it against the data flow (`runs/r09_clean_rebuild.rst`).
+The routed block of run R10 (111.78 µm wide, 221.40 µm tall), drawn from its
+final database with the cells coloured by unit, the six memories, the upper
+levels of the clock tree and the pins; supply straps are left out. R8's
+(`runs/layout_units_r8.png`) is read against the data flow in
+`runs/r09_clean_rebuild.rst`.
 
 ## Status
 
@@ -27,15 +28,17 @@ The RTL is frozen at commit 12ec628 (specification, RTL freeze).
   byte for byte and ended **SIGNOFF PASS** (29 checks passed, the record
   check against R8's figures included, 5 with nothing to judge), with every
   own check passing (`runs/r09_clean_rebuild.rst`). The table below is
-  R9's.
-- **Margin pass: R10, not finished.** Commits 7a25d5a to 477dc34 place each
+  R9's, with R10's beside it where it differs.
+- **Margin pass: R10, signed off.** Commits 7a25d5a to 044b1d7 place each
   engine's NCO beside its engine, clock the spectrum memories earlier, end
   each scan chain on a flop clocked near the mean, and repair hold to 12 ps
-  after routing. Built from a fresh clone, R10 reached a routed database
-  with 0 markers and setup +47.6 ps at SS (R8: +9.9 ps), but its ECO stage
-  stopped on pins without an access point (DRT-1231) on nets that it had
-  not touched; see `runs/r10_margins.rst` for how far it got. Its
-  margins are not yet signed off.
+  after routing. Built from a fresh clone (the ECO stage rerun after three
+  fixes for pins without an access point, the earlier stages unchanged),
+  R10 ended **SIGNOFF PASS** (28 passed) with `--record`, so
+  `runs/signoff.csv` holds its figures (`runs/r10_margins.rst`). Hold
+  (+8.6 ps) and port skew (35.8 ps) miss the hand-off margins by 1.4 ps
+  and stand in `signoff/pending`. The own checks on R10 had not finished
+  when this was written.
 - **Leakage ECO and views: built on R8's database only.** The ECO stage
   swapped 51,670 cells to RVT (75.9% RVT, SLVT 0.0%) with no loss of setup
   or hold at any corner by its own comparison, and `signoff run
@@ -45,11 +48,11 @@ The RTL is frozen at commit 12ec628 (specification, RTL freeze).
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at SS, extracted | slack ≥ 0 at 888.8 ps | +12.3 ps | R9 sign-off |
-| Hold, both modes, all corners | slack ≥ 0 (hand-off: ≥ 10 ps) | +5.0 ps (FF) | R9 sign-off |
-| Port skew at the clk port registers | ≤ 44.4 ps (hand-off: ≤ 34.4 ps) | 43.8 ps | R9 sign-off |
-| Clock slew at TT | ≤ 60 ps | 26.6 ps | R9 sign-off |
-| Static IR drop | ≤ 3% | 1.88% (13.2 mV) | R9 sign-off |
+| Setup at SS, extracted | slack ≥ 0 at 888.8 ps | +12.3 ps; R10 +45.5 ps | R9, R10 sign-off |
+| Hold, both modes, all corners | slack ≥ 0 (hand-off: ≥ 10 ps) | +5.0 ps (FF); R10 +8.6 ps | R9, R10 sign-off |
+| Port skew at the clk port registers | ≤ 44.4 ps (hand-off: ≤ 34.4 ps) | 43.8 ps; R10 35.8 ps | R9, R10 sign-off |
+| Clock slew at TT | ≤ 60 ps | 26.6 ps; R10 39.5 ps | R9, R10 sign-off |
+| Static IR drop | ≤ 3% | 1.88% (13.2 mV); R10 1.46% | R9, R10 sign-off |
 | DRC, routing rules, LVS | none beyond a stock block's | 0 | R9 sign-off |
 | Power on the workload at TT | (estimate) | 68.0 mW | R9 sign-off |
 | Cycles per pass (B = 144, R = 1) | ≤ 2,090 | 2,059.9 | R9 sign-off |
@@ -107,15 +110,16 @@ bench cases from the reference model.
 
 ## Open items
 
-- The margin pass R10 is not signed off: its ECO stage stops on pins of
-  untouched nets without an access point (DRT-1231). The stage reruns with
-  each named pin's net routed again, but every rerun named a new pin. Until
-  it passes, the block's hold margin is R9's +5.0 ps at FF (hand-off target
-  10 ps) and its port skew 43.8 ps (target 34.4 ps); both stand in
-  `signoff/pending`.
+- Hand-off margins: R10's hold at FF is +8.6 ps against 10 ps, and its
+  port skew 35.8 ps against 34.4 ps, both on the capture branch whose leaf
+  the ECO splits (`signoff/pending`). The ECO stage stops on pins of
+  untouched nets without an access point (DRT-1231); the Makefile reruns it
+  with those nets routed again, and R10 needed three attempts.
+- R10 was not one uninterrupted `make signoff`: its ECO stage was rerun
+  after the fixes above, from the same routed database.
 - The leakage ECO, its sign-off run (`record` needs its first recorded
-  figures) and the views have run on R8's closed database only, not on a
-  database of the resolving commit, and `make signoff` has not yet run them
+  figures) and the views have run on R8's closed database only, not on
+  R10's, and `make signoff` has not yet run them
   from a clean checkout. `signoff run --release` has not been run. Release
   1.0 is therefore not made.
 - The engines placed one north and three south of the lag unit, where the
