@@ -102,6 +102,20 @@ parasitics from before its wires are routed again, which is the likely
 cause of the first; the leaf split, which moves these registers' clock
 after the tree was balanced, is the common factor of both.
 
-The own checks, the leakage ECO and the views on R10's database had not run
-when this record was written. The layout picture of R10 is
+The own checks on R10's final database then ran::
+
+    SCAN SHIFT FAIL: 2 of 16 chains wrong, 0 unknown outputs
+    chain 13   416 flops, inverting 0  (expected  417, 1)  FAIL
+    chain 14   417 flops, inverting 1  (expected  418, 0)  FAIL
+    RESET SIM PASS: 12123 output samples known after reset
+
+Chains 13 and 14 shift one flop fewer than the chain report says. Both had
+their first and last flops swapped by the new chain-end step after the
+tree, so that step most likely lost a flop from each chain or wrote the
+report wrongly; the cause is not yet found. Their scan_out ports are driven
+through port buffers, so a port left on the old tail is not the cause. R10
+is therefore not signed off as a whole, although the sign-off command
+passed: the command does not trace chains. The other own checks had not
+finished when this record was written, and the leakage ECO and the views
+have not run on R10's database. The layout picture of R10 is
 ``runs/layout_final.png``: the NCO registers no longer sit at the north edge.

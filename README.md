@@ -29,7 +29,7 @@ The RTL is frozen at commit 12ec628 (specification, RTL freeze).
   check against R8's figures included, 5 with nothing to judge), with every
   own check passing (`runs/r09_clean_rebuild.rst`). The table below is
   R9's, with R10's beside it where it differs.
-- **Margin pass: R10, signed off.** Commits 7a25d5a to 044b1d7 place each
+- **Margin pass: R10, sign-off command passed, own scan check failed.** Commits 7a25d5a to 044b1d7 place each
   engine's NCO beside its engine, clock the spectrum memories earlier, end
   each scan chain on a flop clocked near the mean, and repair hold to 12 ps
   after routing. Built from a fresh clone (the ECO stage rerun after three
@@ -37,8 +37,10 @@ The RTL is frozen at commit 12ec628 (specification, RTL freeze).
   R10 ended **SIGNOFF PASS** (28 passed) with `--record`, so
   `runs/signoff.csv` holds its figures (`runs/r10_margins.rst`). Hold
   (+8.6 ps) and port skew (35.8 ps) miss the hand-off margins by 1.4 ps
-  and stand in `signoff/pending`. The own checks on R10 had not finished
-  when this was written.
+  and stand in `signoff/pending`. The own scan shift check fails on R10:
+  chains 13 and 14 shift one flop fewer than their report, after the new
+  chain-end step, so R10 is not signed off as a whole and R9 stays the
+  signed-off database.
 - **Leakage ECO and views: built on R8's database only.** The ECO stage
   swapped 51,670 cells to RVT (75.9% RVT, SLVT 0.0%) with no loss of setup
   or hold at any corner by its own comparison, and `signoff run
@@ -110,6 +112,9 @@ bench cases from the reference model.
 
 ## Open items
 
+- R10's scan chains 13 and 14 are one flop short of their report (own scan
+  shift check); the chain-end step added in commit 7a25d5a is the likely
+  cause, not yet found.
 - Hand-off margins: R10's hold at FF is +8.6 ps against 10 ps, and its
   port skew 35.8 ps against 34.4 ps, both on the capture branch whose leaf
   the ECO splits (`signoff/pending`). The ECO stage stops on pins of
@@ -119,7 +124,8 @@ bench cases from the reference model.
   after the fixes above, from the same routed database.
 - The leakage ECO, its sign-off run (`record` needs its first recorded
   figures) and the views have run on R8's closed database only, not on
-  R10's, and `make signoff` has not yet run them
+  R10's; a second run of the ECO's sign-off on R9's database was killed in
+  its routing check for want of memory while other runs shared the machine, and `make signoff` has not yet run them
   from a clean checkout. `signoff run --release` has not been run. Release
   1.0 is therefore not made.
 - The engines placed one north and three south of the lag unit, where the
