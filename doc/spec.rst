@@ -394,9 +394,15 @@ Timing and threshold voltages
 - Every stage is sized to close in LVT at placement with 5% of the period to
   spare. The 28-bit accumulate loop is about 480 ps in LVT and 620 ps in RVT.
   SLVT is used only on paths that need it, at most 25% of cells.
-- The leakage ECO works on the closed database. It swaps cells with slack from
-  SLVT to LVT and from LVT to RVT until at least 30% of cells are RVT, and loses
-  no setup or hold at any corner.
+- The Vt shares are counted over the block's standard cells: logic, flops,
+  buffers, the clock tree's buffers and gates, tie cells and hold cells. Tap
+  and fill cells are physical cells and are not counted, nor are the macros,
+  because their number follows the free row area and not the cells that
+  timing and leakage depend on.
+- The leakage ECO works on the closed database. It swaps LVT cells with slack
+  to their RVT twins of the same footprint, leaving the clock tree and the
+  flops in LVT, and loses no worst setup or hold slack at any corner in
+  either mode.
 
 Scan and clock gating
 ---------------------

@@ -38,6 +38,6 @@ R10 044b1d7     sign-off    +45.5    0        +8.6      --       0   8,695    al
 Records: ``r01_engine_count.rst``, ``r02_abc_script.rst``,
 ``r03_placement.rst``, ``r04_bench.rst``, ``r05_abc_library.rst``,
 ``r06_own_checks.rst``, ``r07_first_pass.rst``, ``r08_second_pass.rst``,
-``r09_clean_rebuild.rst``, ``r10_margins.rst``.
+``r09_clean_rebuild.rst``, ``r10_margins.rst``, ``r11_leakage_eco.rst``.
 In the sign-off rows the hold column is the worst of both modes and all
 corners, and \* marks 21,563 judged DRC markers and 2 router markers.
