@@ -64,7 +64,7 @@ Results
 -------
 
 ================================ ============= =============
-Figure                           R8 (closed)   R10 (ECO)
+Figure                           R8 (closed)   R11 (ECO)
 ================================ ============= =============
 Standard cells                   68,064        68,064
 SLVT                             29 (0.0%)     29 (0.0%)
@@ -87,7 +87,7 @@ Worst slack in ps, from ``scripts/compare_slack.tcl`` (flow extraction, both
 databases timed alike) and from sign-off (its own extraction):
 
 ====== ====== ===== ========= ========= ========== ==========
-Mode   Corner Check Own, R8   Own, R10  Sign-off R8 Sign-off R10
+Mode   Corner Check Own, R8   Own, R11  Sign-off R8 Sign-off R11
 ====== ====== ===== ========= ========= ========== ==========
 func   SS     setup 13.019    14.165    12.307     13.453
 func   SS     hold  25.679    25.679    25.272     25.272
@@ -114,7 +114,7 @@ The accumulate loops (register to register over the 800
 ``engine_accumulator`` flops of the 16 loops) lost most:
 
 ====== ============ ============
-Corner R8 (ps)      R10 (ps)
+Corner R8 (ps)      R11 (ps)
 ====== ============ ============
 SS     +207.9       +117.1
 TT     +393.8       +346.3
