@@ -174,6 +174,12 @@ check-clock-tree:
 
 # Each check above must fail on a bad input. The inputs are made in
 # build/checks/bad_inputs from DB, which must be placed and have no clock tree.
+# The chain-end moves that the clock tree stage makes are tried on every
+# chain of a placed database, and each chain is traced again.
+.PHONY: check-chain-end-moves
+check-chain-end-moves:
+	DB=$(DB) openroad -exit -no_init -threads 1 scripts/chain_end_moves.tcl
+
 .PHONY: check-bad-inputs
 check-bad-inputs:
 	DB=$(DB) scripts/bad_inputs.sh
@@ -188,6 +194,7 @@ ci-flow: $(BUILD)/3_1_gplace.odb
 # name, and the written netlist confuses the two; placement's tie repair
 # renames it.
 ci: ci-flow $(BUILD)/3_place.odb
+	$(MAKE) --no-print-directory check-chain-end-moves DB=$(BUILD)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
 	signoff run signoff/$(DESIGN).toml -D layout=3_place --only size,equiv,rtl -j 8 --out build/signoff/ci-netlist
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_1_gplace.odb --out build/signoff/ci-early

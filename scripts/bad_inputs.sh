@@ -10,7 +10,7 @@ work=build/checks/bad_inputs
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 openroad_edit=(openroad -exit -no_init -threads 1)
 checks=("$@")
-[ ${#checks[@]} -gt 0 ] || checks=(scan reset vt-mix clock-tree floorplan constraints views)
+[ ${#checks[@]} -gt 0 ] || checks=(chain-ends scan reset vt-mix clock-tree floorplan constraints views)
 
 mkdir -p "$work" || exit 1
 failures=0
@@ -44,6 +44,15 @@ not_made() {
 
 need_database() {
   [ -f "$database" ] || { not_made "$1" "no database $database"; return 1; }
+}
+
+# CHAIN END MOVES
+# The flow's chain trace (verify_chain) must fail when a chain is cut after
+# its ends were moved.
+bad_chain_ends() {
+  need_database chain-ends || return
+  expect_failure chain-ends "scan chain 13 broken" \
+    env DB="$database" BREAK=1 "${openroad_edit[@]}" scripts/chain_end_moves.tcl
 }
 
 # SCAN SHIFT
@@ -340,6 +349,7 @@ EOF
 
 for check in "${checks[@]}"; do
   case $check in
+    chain-ends) bad_chain_ends ;;
     scan) bad_scan ;;
     reset) bad_reset ;;
     vt-mix) bad_vt_mix ;;

@@ -237,22 +237,69 @@ proc scan_input_net {flops index chain} {
   return [[[lindex $flops [expr {$index - 1}]] findITerm QN] getNet]
 }
 
-# The loads that the chain's last flop drives toward scan_out: the port
-# itself or its output buffer
+# The load on net (the QN net of the chain's last flop) that leads to the
+# scan_out port: the port itself when the net reaches it, or else the input of
+# the first buffer of the chain of buffers that drives the port. Placement can
+# put one or two wire buffers ahead of the output buffer; a search of one level
+# missed them, and two chain ends were moved onto dead ends (run R10, chains 13
+# and 14).
 proc scan_output_loads {net chain} {
-  set loads {}
   set port [[ord::get_db_block] findBTerm "scan_out\[$chain\]"]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
+  set current [$port getNet]
+  for {set level 0} {$level < 8} {incr level} {
+    if {$current eq $net} {
+      return [list $port]
     }
-    foreach output [[$iterm getInst] getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] eq [$port getNet]} {
-        lappend loads $iterm
+    set driver "NULL"
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
       }
     }
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      break
+    }
+    set input [$driver findITerm A]
+    if {[$input getNet] eq $net} {
+      return [list $input]
+    }
+    set current [$input getNet]
   }
-  return $loads
+  error "scan_out\[$chain\] is not reached from [$net getName] through buffers"
+}
+
+# Traces chain backwards from scan_out through buffers and flops (QN to SI)
+# to scan_in, and fails unless it meets the flops of the list in order.
+proc verify_chain {flops chain} {
+  set block [ord::get_db_block]
+  set start [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set traced {}
+  while {$net ne $start} {
+    if {$net eq "NULL"} {
+      error "scan chain $chain broken at an unconnected pin after [llength $traced] flops from its end"
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || [llength $traced] > [llength $flops]} {
+      error "scan chain $chain broken at net [$net getName] after [llength $traced] flops from its end"
+    }
+    if {[string match SDFH* [[$driver getMaster] getName]]} {
+      lappend traced $driver
+      set net [[$driver findITerm SI] getNet]
+    } elseif {[regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      error "scan chain $chain runs through [$driver getName] ([[$driver getMaster] getName])"
+    }
+  }
+  if {[lreverse $traced] ne $flops} {
+    error "scan chain $chain traces [llength $traced] flops from scan_out to scan_in, not the [llength $flops] listed"
+  }
 }
 
 # Moves the flop at index to the end of the chain (or to its start when
@@ -329,6 +376,7 @@ proc balance_chain_ends {count report corner limit_ps window} {
   puts $stream "# chain length inverting first last"
   for {set chain 0} {$chain < $count} {incr chain} {
     set flops [chain_flops $chain]
+    verify_chain $flops $chain
     set clock [expr {$chain == 0 ? "csr_clk" : "clk"}]
     set mean [mean_clock_arrival $clock $corner]
     foreach end {last first} {
@@ -356,6 +404,7 @@ proc balance_chain_ends {count report corner limit_ps window} {
         [[lindex $flops $end_index] getName] $offset [[lindex $flops $best] getName] $best_offset]
       set flops [move_chain_flop $flops $best $chain [expr {$end eq "first"}]]
     }
+    verify_chain $flops $chain
     puts $stream [format "%d %d %s %s %s" $chain [llength $flops] \
       [expr {[llength $flops] % 2 ? "yes" : "no"}] \
       [[lindex $flops 0] getName] [[lindex $flops end] getName]]

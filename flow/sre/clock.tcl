@@ -120,3 +120,27 @@ foreach entry $clocked_macros {
   puts [format "CLOCK %s on %s through %s, %.1f um from the leaf buffer" [[$pin getInst] getName] \
     [$branch getName] $name [microns $best]]
 }
+
+# LONG LEAVES
+# The builder clustered the ten capture_clk registers of the west edge on one
+# leaf 200 um tall, which the finish stage's extraction read at 134 ps of slew
+# at SS (run R10). Split only after routing, the leaf gave the routed tree a
+# buffer that timing repair had not seen: the worst hold (+8.6 ps at FF) and
+# the worst port register (35.8 ps after the mean) were on it. Every leaf
+# whose sinks spread over more than leaf_span_limit_um is split here into
+# groups of at most leaf_span_um (flow/lib/clock_leaves.tcl), before the
+# chain ends, timing repair and routing.
+# Leaves that spanned up to 60 um stayed under 36 ps of slew at SS (run R7).
+set leaf_span_limit_um 60.0
+set leaf_span_um 40.0
+source flow/lib/clock_leaves.tcl
+foreach net [$block getNets] {
+  set leaf [clock_leaf_sinks $net]
+  if {[llength $leaf] == 0 || [clock_leaf_span $net] <= $leaf_span_limit_um} {
+    continue
+  }
+  set span [clock_leaf_span $net]
+  set count [llength [lindex $leaf 1]]
+  set sizes [split_clock_leaf $net $leaf_span_um span]
+  puts [format "CLOCK split %s (%d sinks over %.1f um) into groups of %s" [$net getName] $count $span [join $sizes ", "]]
+}

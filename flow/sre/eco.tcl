@@ -55,93 +55,38 @@ foreach pin $reset_inputs {
 }
 
 # CLOCK LEAVES
-# A leaf net whose clock slew is high is cut into groups of sinks that span
-# at most 40 um along its longer side, and each further group gets a buffer
-# of the leaf's master at its centroid. One leaf of the first pass spanned
-# both capture memories (195 um) and clocked 11 registers with up to 88 ps of
-# slew at SS, over sign-off's 60 ps at TT (run R7). Leaves that spanned up to
-# 60 um stayed under 36 ps.
+# A leaf net whose clock slew is high is split into groups of sinks that span
+# at most 40 um (flow/lib/clock_leaves.tcl). One leaf of the first pass
+# spanned both capture memories (195 um) and clocked 11 registers with up to
+# 88 ps of slew at SS, over sign-off's 60 ps at TT (run R7). Leaves that
+# spanned up to 60 um stayed under 36 ps. Since run R12 the clock tree stage
+# splits long leaves by their span, so that timing repair, routing and this
+# stage see them; this step is the last guard on the routed slew.
+source flow/lib/clock_leaves.tcl
 set leaf_slew_limit_ps 50
 set leaf_span 40.0
-proc centroid {iterms} {
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $iterms {
-    lassign [[$iterm getInst] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
-}
 
 set slow_leaves {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set driver ""
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } else {
-      lappend sinks $iterm
-    }
-  }
-  if {$driver eq "" || ![string match clkbuf_leaf* [$driver getName]] || [llength $sinks] < 2} {
+  set leaf [clock_leaf_sinks $net]
+  if {[llength $leaf] == 0} {
     continue
   }
   set worst 0.0
-  foreach iterm $sinks {
+  foreach iterm [lindex $leaf 1] {
     set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     set worst [expr {max($worst, [get_property $pin slew_max])}]
   }
   if {$worst > $leaf_slew_limit_ps} {
-    lappend slow_leaves [list $net $driver $sinks $worst]
+    lappend slow_leaves [list $net $worst [llength [lindex $leaf 1]]]
   }
 }
 
 foreach leaf $slow_leaves {
-  lassign $leaf net driver sinks worst
-  set box [$net getTermBBox]
-  set axis [expr {[$box dx] >= [$box dy] ? 0 : 1}]
-  set keyed {}
-  foreach iterm $sinks {
-    lappend keyed [list [lindex [[$iterm getInst] getLocation] $axis] $iterm]
-  }
-  set groups {}
-  set group {}
-  set start 0
-  foreach entry [lsort -integer -index 0 $keyed] {
-    lassign $entry position iterm
-    if {[llength $group] > 0 && [microns [expr {$position - $start}]] > $leaf_span} {
-      lappend groups $group
-      set group {}
-    }
-    if {[llength $group] == 0} {
-      set start $position
-    }
-    lappend group $iterm
-  }
-  lappend groups $group
-  $driver setLocation {*}[centroid [lindex $groups 0]]
-  set index 0
-  foreach group [lrange $groups 1 end] {
-    incr index
-    set buffer [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split$index]
-    set split_net [odb::dbNet_create $block [$net getName]_split$index]
-    $split_net setSigType CLOCK
-    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
-    [$buffer findITerm Y] connect $split_net
-    foreach iterm $group {
-      $iterm disconnect
-      $iterm connect $split_net
-    }
-    $buffer setLocation {*}[centroid $group]
-    $buffer setPlacementStatus PLACED
-  }
+  lassign $leaf net worst count
+  set sizes [split_clock_leaf $net $leaf_span split]
   puts [format "ECO split %s (%d sinks, %.1f ps at SS) into groups of %s" [$net getName] \
-    [llength $sinks] $worst [join [lmap group $groups {llength $group}] ", "]]
+    $count $worst [join $sizes ", "]]
 }
 
 # TIMING
