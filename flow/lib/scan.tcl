@@ -199,7 +199,7 @@ proc remove_dead_drivers {net} {
 # CHAIN ENDS
 # In functional mode a chain's first flop is timed from scan_in and its last
 # to scan_out, so both count among the clock's port registers and must be
-# clocked near its mean. Once the tree stands, an end that is clocked more than
+# clocked near their mean. Once the tree stands, an end that is clocked more than
 # limit_ps from the mean is swapped with the flop among the nearest window
 # flops of the same chain whose clock comes closest to the mean.
 
@@ -347,7 +347,10 @@ proc move_chain_flop {flops index chain to_start} {
   return [concat [lreplace $flops $index $index] [list $flop]]
 }
 
+# Arrivals are read from the timing graph, which is brought up to date first:
+# before any timing query the graph holds no paths.
 proc flop_clock_arrival {inst corner clock} {
+  sta::find_timing_cmd 0
   set vertex [lindex [[get_pins "[$inst getName]/CLK"] vertices] 0]
   set paths [$vertex path_iterator rise max]
   set latest ""
@@ -370,15 +373,94 @@ proc flop_clock_arrival {inst corner clock} {
   return $latest
 }
 
+# The registers that the data ports reach through logic alone, in either
+# direction: the clock's port registers, apart from the chain ends. Clocks,
+# resets and the scan ports are left out.
+proc data_port_registers {} {
+  set block [ord::get_db_block]
+  set registers [dict create]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [regexp {^(clk|csr_clk|rst_n|csr_rst_n|scan_en|scan_in\[.*|scan_out\[.*)$} $name]} {
+      continue
+    }
+    set forward [expr {[$bterm getIoType] eq "INPUT"}]
+    set frontier [list $net]
+    set seen [dict create]
+    while {[llength $frontier] > 0} {
+      set next {}
+      foreach current $frontier {
+        if {[dict exists $seen $current]} {
+          continue
+        }
+        dict set seen $current 1
+        foreach iterm [$current getITerms] {
+          if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+            continue
+          }
+          set inst [$iterm getInst]
+          set master [$inst getMaster]
+          if {[$master isBlock] || [string match ICG* [$master getName]]} {
+            continue
+          }
+          if {[regexp {^(SDF|DFF)} [$master getName]]} {
+            dict set registers $inst 1
+            continue
+          }
+          foreach other [$inst getITerms] {
+            set other_net [$other getNet]
+            if {$other_net eq "NULL" || [$other_net isSpecial]} {
+              continue
+            }
+            if {$forward ? [$other isOutputSignal] : [$other isInputSignal]} {
+              lappend next $other_net
+            }
+          }
+        }
+      }
+      set frontier $next
+    }
+  }
+  return [dict keys $registers]
+}
+
+# The mean clock arrival of the data ports' registers on clock. Sign-off
+# holds the port registers within 5% of the period of their own mean, which
+# the capture registers, most of them, set about 31 ps at SS after the mean
+# of all registers (run R10).
+proc port_register_mean {registers corner clock} {
+  set sum 0.0
+  set count 0
+  foreach inst $registers {
+    if {[catch {flop_clock_arrival $inst $corner $clock} arrival]} {
+      continue
+    }
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  if {$count == 0} {
+    error "no port registers on $clock at $corner"
+  }
+  return [expr {$sum / $count}]
+}
+
 proc balance_chain_ends {count report corner limit_ps window} {
   global sync_first_stage
+  set port_registers [data_port_registers]
+  set targets [dict create]
+  foreach clock {clk csr_clk} {
+    dict set targets $clock [port_register_mean $port_registers $corner $clock]
+    puts [format "SCAN %s port registers' mean arrival %.1f ps, all registers' %.1f ps at %s" $clock \
+      [dict get $targets $clock] [mean_clock_arrival $clock $corner] $corner]
+  }
   set stream [open $report w]
   puts $stream "# chain length inverting first last"
   for {set chain 0} {$chain < $count} {incr chain} {
     set flops [chain_flops $chain]
     verify_chain $flops $chain
     set clock [expr {$chain == 0 ? "csr_clk" : "clk"}]
-    set mean [mean_clock_arrival $clock $corner]
+    set mean [dict get $targets $clock]
     foreach end {last first} {
       set size [llength $flops]
       set range [expr {$end eq "last" ? [list [expr {max(0, $size - $window)}] [expr {$size - 1}]] : [list 0 [expr {min($size, $window) - 1}]]}]
