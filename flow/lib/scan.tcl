@@ -198,10 +198,16 @@ proc remove_dead_drivers {net} {
 
 # CHAIN ENDS
 # In functional mode a chain's first flop is timed from scan_in and its last
-# to scan_out, so both count among the clock's port registers and must be
-# clocked near their mean. Once the tree stands, an end that is clocked more than
-# limit_ps from the mean is swapped with the flop among the nearest window
-# flops of the same chain whose clock comes closest to the mean.
+# to scan_out, so both count among the clock's port registers, which sign-off
+# holds within 5% of the period of the mean arrival of all the clock's
+# registers. Once the tree stands, an end that is clocked more than limit_ps
+# from the aim is swapped with the flop among the nearest window flops of the
+# same chain whose clock comes closest to the aim. The aim is the mean of the
+# data ports' registers (port_register_mean), which was chosen on a misreading
+# of sign-off's measure as counting from the port registers' own mean; in run
+# R12 sign-off read every port register within 33.4 ps of the mean of all
+# registers at SS, inside 44.4 ps, the worst a capture register, not a chain
+# end.
 
 proc chain_flops {chain} {
   set net [net_of_port "scan_in\[$chain\]"]
@@ -425,10 +431,9 @@ proc data_port_registers {} {
   return [dict keys $registers]
 }
 
-# The mean clock arrival of the data ports' registers on clock. Sign-off
-# holds the port registers within 5% of the period of their own mean, which
-# the capture registers, most of them, set about 31 ps at SS after the mean
-# of all registers (run R10).
+# The mean clock arrival of the data ports' registers on clock, the aim of
+# the chain ends. The capture registers, most of them, sit on the capture
+# branch, clocked later than the mean of all registers.
 proc port_register_mean {registers corner clock} {
   set sum 0.0
   set count 0
