@@ -46,8 +46,8 @@ Power
 There is one supply pair. ``VDD`` and ``VSS`` are pins on the block's own M8
 and M9 straps, 20 horizontal and 10 vertical for each net. The top joins
 them on M9, over the whole block, so that every strap is fed. The block's
-own static drop, with every M9 pin shape held at the supply, is 1.88% of
-VDD (13.2 mV at TT, run R8); the drop of the top's grid and bumps comes on
+own static drop, with every M9 pin shape held at the supply, is 1.42% of
+VDD (9.9 mV at TT, leakage ECO database of run R12); the drop of the top's grid and bumps comes on
 top of this, within the 3% that the specification gives the whole rail.
 The workload's power at TT is given in the README with its run. The
 memories' share rests on their Liberty and the specification's allowance
@@ -67,9 +67,9 @@ Clock      Period      Use
 The two clocks are asynchronous, and every crossing inside the block passes
 a two-flop synchronizer or is a qualified bus. In shift mode both clock pins
 carry the tester's 100 MHz clock and ``scan_en`` is 1. The tree inside the
-block is balanced to its registers' mean arrival, about 296 ps at SS and
-174 ps at FF on ``clk`` and 172 ps and 99 ps on ``csr_clk`` (views of run
-R8). The top balances its own tree to these insertion delays, which the
+block is balanced to its registers' mean arrival, about 284 ps at SS and
+166 ps at FF on ``clk`` and 166 ps and 96 ps on ``csr_clk`` (views of run
+R12). The top balances its own tree to these insertion delays, which the
 timing models carry.
 
 ``rst_n`` and ``csr_rst_n`` are asynchronous at the pins. Each resets its own

@@ -33,11 +33,18 @@ R10 7a25d5a     global rte  +14.9    0        +15.0     0        --  8,790    2,
 R10 7a25d5a     det. route  +47.6    0        +4.6      --       0   8,790
 R10 044b1d7     ECO         +45.5    0        +8.6      --       0   8,695    third attempt, DRT-1231 twice
 R10 044b1d7     sign-off    +45.5    0        +8.6      --       0   8,695    all checks pass (record R10)
+R12 381c39e     placement   +26.4    0        --        --       --  8,329    same database as R10
+R12 381c39e     clock tree  +28.2    0        +6.4      --       --  8,756    capture leaf split, 2,569 hold cells
+R12 381c39e     global rte  +12.5    0        +15.0     0        --  8,791    326 hold cells
+R12 381c39e     det. route  +39.3    0        +8.6      --       0   8,791    +3.1 ps of hold at SS
+R12 381c39e     ECO         +39.7    0        +12.1     --       0   --       second attempt, DRT-1231 once
+R12 381c39e     sign-off    +39.7    0        +12.1     --       0   8,695    all checks pass (record R12)
 === =========== =========== ======== ======== ========= ======== === ======== ========================================
 
 Records: ``r01_engine_count.rst``, ``r02_abc_script.rst``,
 ``r03_placement.rst``, ``r04_bench.rst``, ``r05_abc_library.rst``,
 ``r06_own_checks.rst``, ``r07_first_pass.rst``, ``r08_second_pass.rst``,
-``r09_clean_rebuild.rst``, ``r10_margins.rst``, ``r11_leakage_eco.rst``.
+``r09_clean_rebuild.rst``, ``r10_margins.rst``, ``r11_leakage_eco.rst``,
+``r12_closure.rst``.
 In the sign-off rows the hold column is the worst of both modes and all
 corners, and \* marks 21,563 judged DRC markers and 2 router markers.

@@ -13,66 +13,65 @@ the notes for the DSP top level are in `doc/integration.rst`.
 
 <img src="runs/layout_final.png" alt="Routed layout by unit" height="600">
 
-The routed block of run R10 (111.78 µm wide, 221.40 µm tall), drawn from its
-final database with the cells coloured by unit, the six memories, the upper
-levels of the clock tree and the pins; supply straps are left out. R8's
-(`runs/layout_units_r8.png`) is read against the data flow in
-`runs/r09_clean_rebuild.rst`.
+The routed block of run R12 (111.78 µm wide, 221.40 µm tall), drawn by the
+finish stage from its final database with the cells coloured by unit, the
+six memories, the upper levels of the clock tree and the pins; supply straps
+are left out. R8's (`runs/layout_units_r8.png`) is read against the data
+flow in `runs/r09_clean_rebuild.rst`; R12 places the same database as R10.
 
 ## Status
 
 The RTL is frozen at commit 12ec628 (specification, RTL freeze).
 
-- **Signed off: R8/R9.** `make signoff` from a fresh clone with an empty
-  build folder (run R9, commit 68d49fa) rebuilt every database of run R8
-  byte for byte and ended **SIGNOFF PASS** (29 checks passed, the record
-  check against R8's figures included, 5 with nothing to judge), with every
-  own check passing (`runs/r09_clean_rebuild.rst`). The table below is
-  R9's, with R10's beside it where it differs.
-- **Margin pass: R10, sign-off command passed, own scan check failed.** Commits 7a25d5a to 044b1d7 place each
-  engine's NCO beside its engine, clock the spectrum memories earlier, end
-  each scan chain on a flop clocked near the mean, and repair hold to 12 ps
-  after routing. Built from a fresh clone (the ECO stage rerun after three
-  fixes for pins without an access point, the earlier stages unchanged),
-  R10 ended **SIGNOFF PASS** (28 passed) with `--record`, so
-  `runs/signoff.csv` holds its figures (`runs/r10_margins.rst`). Hold
-  (+8.6 ps) and port skew (35.8 ps) miss the hand-off margins by 1.4 ps
-  and stand in `signoff/pending`. The own scan shift check fails on R10:
-  chains 13 and 14 shift one flop fewer than their report, after the new
-  chain-end step, so R10 is not signed off as a whole and R9 stays the
-  signed-off database.
-- **Leakage ECO and views: built on R8's database only.** The ECO stage
-  swapped 51,670 cells to RVT (75.9% RVT, SLVT 0.0%) with no loss of setup
-  or hold at any corner by its own comparison, and `signoff run
-  signoff/sre_leak.toml` on it passed every check except `record`, which
-  needs a first recorded run of that configuration. `make views` wrote and
-  read back every view from R8's closed database.
+- **Signed off: R12.** `make signoff SIGNOFF_ARGS=--record` ran once,
+  uninterrupted, in a fresh clone with an empty build folder at commit
+  381c39e (`runs/r12_closure.rst`). The closed database ended **SIGNOFF
+  PASS** (28 passed, 6 with nothing to judge) with every own check passing,
+  and the leakage ECO's database ended **SIGNOFF PASS** (29 passed) with its
+  Vt mix, floorplan and pin order, and slack comparison passing; the views
+  were written and read back. `runs/signoff.csv` holds both runs' figures.
+  Commit 66694b6 changed only comments in a flow file; rebuilt from R12's
+  build folder, its stages wrote byte-identical databases, and no later
+  commit changes a stage input.
+- **Hand-off margins met.** Hold is +12.1 ps at FF (at least 10 ps asked),
+  and the clk port registers lie within 33.4 ps of the mean (44.4 ps bound,
+  11.0 ps inside), so the pending list (`signoff/pending`) is removed.
+- **Release 1.0**: see the section below.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Closed (R12) | After the leakage ECO (R12) |
 | --- | --- | --- | --- |
-| Setup at SS, extracted | slack ≥ 0 at 888.8 ps | +12.3 ps; R10 +45.5 ps | R9, R10 sign-off |
-| Hold, both modes, all corners | slack ≥ 0 (hand-off: ≥ 10 ps) | +5.0 ps (FF); R10 +8.6 ps | R9, R10 sign-off |
-| Port skew at the clk port registers | ≤ 44.4 ps (hand-off: ≤ 34.4 ps) | 43.8 ps; R10 35.8 ps | R9, R10 sign-off |
-| Clock slew at TT | ≤ 60 ps | 26.6 ps; R10 39.5 ps | R9, R10 sign-off |
-| Static IR drop | ≤ 3% | 1.88% (13.2 mV); R10 1.46% | R9, R10 sign-off |
-| DRC, routing rules, LVS | none beyond a stock block's | 0 | R9 sign-off |
-| Power on the workload at TT | (estimate) | 68.0 mW | R9 sign-off |
-| Cycles per pass (B = 144, R = 1) | ≤ 2,090 | 2,059.9 | R9 sign-off |
-| Bench, gate-level simulation | all pass | 14 of 14, 20 of 20 | R9 sign-off |
-| Coverage, lines and branches | ≥ 90% | 99.57%, 99.53% | R9 sign-off |
-| Mutants caught, all and control | ≥ 85%, ≥ 70% | 90%, 90% (96.7%, 100% with the gate rule bench) | R9 sign-off; CI at 054e44e |
-| Die area (goal) | ≤ 24,750 µm² | 24,748 µm² | R9 sign-off |
-| Synthesized cells | ≤ 104,000 (size check) | 65,182 | R9 sign-off |
-| Placed standard cells | about 68,000 (specification, Size) | 68,064 and 3,346 taps | R9 sign-off |
-| Utilization | 54% | 54.0% | R9 sign-off |
-| Clock insertion and skew at the registers | ≤ 444 ps, ≤ 89 ps | 365.0 ps, 73.1 ps | R9 own check |
-| SLVT / RVT share | ≤ 25% / ≥ 30% after the leakage ECO | 0.0% / 0.0% closed; 0.0% / 75.9% after the ECO on R8 | R9 own check; ECO on R8 |
+| Setup at SS, extracted | slack ≥ 0 at 888.8 ps (hand-off ≥ 10 ps) | +39.7 ps | +40.5 ps |
+| Hold, both modes, all corners | slack ≥ 0 (hand-off ≥ 10 ps) | +12.1 ps (FF) | +12.2 ps (FF) |
+| Port skew at the clk port registers | ≤ 44.4 ps (hand-off ≤ 34.4 ps) | 33.4 ps | 33.4 ps |
+| Clock slew at TT | ≤ 60 ps | 38.2 ps | 38.2 ps |
+| Static IR drop | ≤ 3% | 1.45% (10.1 mV) | 1.42% (9.9 mV) |
+| DRC, routing rules, LVS | none beyond a stock block's | 0 | 0 |
+| Power on the workload at TT | (estimate) | 67.95 mW | 66.95 mW |
+| Leakage at TT | (estimate, memories typical only) | 0.847 mW | 0.809 mW |
+| Cycles per pass (B = 144, R = 1) | ≤ 2,090 | 2,059.9 | 2,059.9 |
+| Bench, gate-level simulation | all pass | 14 of 14, 20 of 20 | 14 of 14, 20 of 20 |
+| Coverage, lines and branches | ≥ 90% | 99.57%, 99.53% | 99.57%, 99.53% |
+| Mutants caught, all and control | ≥ 85%, ≥ 70% | 96.7%, 100% (90%, 90% by the own bench alone) | 90%, 90% |
+| Die area (goal) | ≤ 24,750 µm² | 24,748 µm² | 24,748 µm² |
+| Synthesized cells | ≤ 104,000 (size check) | 65,182 | 65,182 |
+| Placed standard cells | about 68,000 (specification, Size) | 68,465 and 3,346 taps | 68,465 |
+| Utilization | 54% | 54.1% | 54.1% |
+| Clock insertion and skew at the registers | ≤ 444 ps, ≤ 89 ps | 339.4 ps, 61.2 ps (own check) | unchanged (clock tree frozen) |
+| SLVT / RVT share | ≤ 25% / ≥ 30% after the leakage ECO | 0.1% / 0.0% | 0.1% / 72.7% (own check) |
 
-Paths through the memories and their power are estimates, because their
-views are typical only. The own checks (scan shift through all 16 chains,
-the four-state reset simulation, floorplan and pin order, Vt mix, clock
-tree) passed on R9's final database, and each is seen to fail on a bad
-input (`make check-bad-inputs`, `runs/r06_own_checks.rst`).
+All figures are from run R12 at commit 381c39e: the sign-off runs of
+`signoff/sre.toml` and `signoff/sre_leak.toml`, and the own checks where
+marked. Paths through the memories and their power are estimates, because
+their views are typical only. The own checks (scan shift through all 16
+chains, the four-state reset simulation, floorplan and pin order, Vt mix,
+clock tree, and the slack comparison of the ECO) passed, and each is seen
+to fail on a bad input (`make check-bad-inputs`, `runs/r06_own_checks.rst`,
+`runs/r12_closure.rst`).
+
+## Release 1.0
+
+`signoff run --release` is run on both configurations at the commit that
+records R12; its verdict is added here.
 
 ## Tools
 
@@ -105,29 +104,28 @@ order, and `compare-slack` against the closed database), and the hand-off
 views (`views`, into `build/views/`, read back by `check-views`).
 `SIGNOFF_ARGS=--record` records the sign-off figures in `runs/signoff.csv`.
 A stage reruns when the content of any file that its script reads changes
-(`scripts/stage_inputs.py`). R9's flow and sign-off took 2 h 8 min on
-eight threads on a shared machine. `make check-bad-inputs` shows each own
+(`scripts/stage_inputs.py`). R12's `make signoff` took 2 h 52 min on
+eight threads (the ECO stage twice), of which the closed database and its
+sign-off took 2 h 7 min. `make check-bad-inputs` shows each own
 check failing on a bad input. `python3 model/make_cases.py` rewrites the
 bench cases from the reference model.
 
 ## Open items
 
-- R10's scan chains 13 and 14 are one flop short of their report (own scan
-  shift check); the chain-end step added in commit 7a25d5a is the likely
-  cause, not yet found.
-- Hand-off margins: R10's hold at FF is +8.6 ps against 10 ps, and its
-  port skew 35.8 ps against 34.4 ps, both on the capture branch whose leaf
-  the ECO splits (`signoff/pending`). The ECO stage stops on pins of
-  untouched nets without an access point (DRT-1231); the Makefile reruns it
-  with those nets routed again, and R10 needed three attempts.
-- R10 was not one uninterrupted `make signoff`: its ECO stage was rerun
-  after the fixes above, from the same routed database.
-- The leakage ECO, its sign-off run (`record` needs its first recorded
-  figures) and the views have run on R8's closed database only, not on
-  R10's; a second run of the ECO's sign-off on R9's database was killed in
-  its routing check for want of memory while other runs shared the machine, and `make signoff` has not yet run them
-  from a clean checkout. `signoff run --release` has not been run. Release
-  1.0 is therefore not made.
+- The ECO stage's router can stop on a pin of an untouched net without an
+  access point (DRT-1231); the Makefile then reruns the stage with that
+  net routed again. R12 needed two attempts (about 28 minutes each), R10
+  three. The cause is not found.
+- The chain ends are aimed at the mean arrival of the data ports'
+  registers, which commit 381c39e chose on a misreading of sign-off's port
+  skew; sign-off counts from the mean of all registers. R12's ends lie
+  inside the bound and the worst port register is a capture register, so
+  the aim was kept as built (`runs/r12_closure.rst`).
+- The capture branch is clocked late: its registers set the worst port
+  register (33.4 ps after the mean at SS), and its gate and tree levels are
+  the cause; the hand-off margin is met by 1.0 ps.
+- `signoff/sre_leak.toml` names no extra bench, so the ECO's run counts
+  mutants by the own bench alone (90%, 90%), as a release does.
 - The engines placed one north and three south of the lag unit, where the
   plan asked for two and two; each sits against the lag bus, so this was
   left as the placer chose.
