@@ -217,3 +217,16 @@ Layout
 database, with the cells coloured by unit, the memories, the upper levels of
 the clock tree and the pins. The floorplan is R10's: the placement is the
 same database.
+
+Release runs
+------------
+
+At commit 8558a5a, which records this run and removes the pending list,
+``signoff run --release`` ran on both configurations against R12's build
+folder, each with its own output folder::
+
+    SIGNOFF PASS sre: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sre_leak: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The ``record`` check compared 18 items of each with ``runs/signoff.csv``
+and passed; the figures equal the recorded run's.

@@ -36,7 +36,8 @@ The RTL is frozen at commit 12ec628 (specification, RTL freeze).
 - **Hand-off margins met.** Hold is +12.1 ps at FF (at least 10 ps asked),
   and the clk port registers lie within 33.4 ps of the mean (44.4 ps bound,
   11.0 ps inside), so the pending list (`signoff/pending`) is removed.
-- **Release 1.0**: see the section below.
+- **Release 1.0** at commit 8558a5a: `signoff run --release` passed on both
+  configurations (section below).
 
 | Target | Limit | Closed (R12) | After the leakage ECO (R12) |
 | --- | --- | --- | --- |
@@ -56,7 +57,7 @@ The RTL is frozen at commit 12ec628 (specification, RTL freeze).
 | Synthesized cells | ≤ 104,000 (size check) | 65,182 | 65,182 |
 | Placed standard cells | about 68,000 (specification, Size) | 68,465 and 3,346 taps | 68,465 |
 | Utilization | 54% | 54.1% | 54.1% |
-| Clock insertion and skew at the registers | ≤ 444 ps, ≤ 89 ps | 339.4 ps, 61.2 ps (own check) | unchanged (clock tree frozen) |
+| Clock insertion and skew at the registers | ≤ 444 ps, ≤ 89 ps | 339.4 ps, 61.2 ps (own check) | not measured; the tree's cells and wires are unchanged (frozen check) |
 | SLVT / RVT share | ≤ 25% / ≥ 30% after the leakage ECO | 0.1% / 0.0% | 0.1% / 72.7% (own check) |
 
 All figures are from run R12 at commit 381c39e: the sign-off runs of
@@ -70,8 +71,18 @@ to fail on a bad input (`make check-bad-inputs`, `runs/r06_own_checks.rst`,
 
 ## Release 1.0
 
-`signoff run --release` is run on both configurations at the commit that
-records R12; its verdict is added here.
+Release 1.0 is commit 8558a5a: the frozen RTL of 12ec628, the flow of
+381c39e (66694b6 with corrected comments), the closed database and the
+leakage ECO's database of run R12, and their views. At that commit, on R12's
+build folder, `signoff run --release` ended:
+
+    SIGNOFF PASS sre: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sre_leak: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with the `record` check matching `runs/signoff.csv` in both, and no pending
+row. The hand-off views are those that `make views` writes into
+`build/views` (`doc/integration.rst`); they are not committed. Later
+commits change only records and documents.
 
 ## Tools
 
@@ -90,8 +101,10 @@ It synthesizes, floorplans and places the design, checks the constraints and
 the floorplan at global placement, runs the bench, coverage and mutants
 through `signoff run signoff/sre.toml --only lock,design,bench,coverage,mutants`,
 proves the placed netlist against the RTL (`size`, `equiv`, `rtl`), and runs
-`signoff run --early` on the globally placed database. CI passed at commit
-054e44e in 19 minutes.
+`signoff run --early` on the globally placed database, and it tries the
+chain-end moves on every scan chain of the placed database
+(`make check-chain-end-moves`). `.ci/run` passed at commit 8558a5a in a
+clean clone with an empty `HOME` in 13 minutes.
 
 `make signoff` builds the design from the checkout to GDS (stages `synth`,
 `floorplan`, `gplace`, `place`, `cts`, `grt`, `route`, `eco`, `final`, each
