@@ -202,9 +202,9 @@ ci: ci-flow $(BUILD)/3_place.odb
 # SIGN-OFF
 # A clean checkout is built to GDS, the sign-off command judges it, and the
 # project's own checks run on the final database. The leakage ECO follows,
-# with its own sign-off run and checks, and the hand-off views are written
-# from its database. Every check runs, and the target fails if any of them
-# failed.
+# the hand-off views are written from its database, and its own sign-off
+# run, which compares the committed views with them, and checks close the
+# target. Every check runs, and the target fails if any of them failed.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, which
 # later runs of the same design must then match.
 SIGNOFF_ARGS ?=
@@ -218,8 +218,8 @@ signoff: $(BUILD)/6_final.odb
 	$(MAKE) --no-print-directory check-vt-mix DB=$(BUILD)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-clock-tree CTS_DB=$(BUILD)/6_final.odb \
 	  CTS_SPEF=$(BUILD)/6_final.spef || status=1; \
+	$(MAKE) -j 6 --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory signoff-leak || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 
 # LEAKAGE ECO AND HAND-OFF VIEWS

@@ -108,36 +108,81 @@ Views
 -----
 
 ``make views`` writes the views from the leakage ECO's database into
-``build/views``; ``make check-views`` reads them back as a top would.
+``build/views``, ``make check-views`` reads them back as a top would, and
+``make check-model-correlation`` compares every timing model with the block
+timed flat. The small text views are also committed under ``views/``, and
+sign-off's ``rebuilt`` check compares them with those just built. The GDS,
+the netlist and the SPEF are large and stay built by ``make views`` only.
 
 ====================================== ========== ===================================================
 File                                   Corners    How it is written
 ====================================== ========== ===================================================
 ``sre.gds``                            --         the database's stream
-``sre.lef``                            --         ``write_abstract_lef -bloat_occupied_layers``
+``sre.lef``                            --         ``write_abstract_lef -bloat_occupied_layers``, metal and cut layers only
 ``sre.v``                              --         ``write_verilog``, fill and taps left out
 ``sre_SS.spef``, ``_TT``, ``_FF``      SS, TT, FF the database's extraction (the kit has one rule set)
 ``sre_func.sdc``, ``sre_shift.sdc``    --         ``write_sdc`` after the project's SDC of the mode
-``sre_MODE_CORNER.lib``                SS, TT, FF ``write_timing_model``, one session for each
+``sre_MODE_CORNER_late.lib``           SS, TT, FF ``write_timing_model``, arcs moved onto flat timing
+``sre_MODE_CORNER_early.lib``          SS, TT, FF the same, with the early clock-to-output
 ``pin_order.txt``                      --         the pin order frozen with the RTL
 ====================================== ========== ===================================================
 
-- Each model is written with only its corner loaded, because with several
-  loaded the fast model got the slow corner's clock-to-output (472.9 ps
-  against 277.6 ps for ``res_data[0]``), which hides hold misses at the top.
-- The models are written from an SDC without ``set_driving_cell``, because
-  the writer counts the port's driver into every arc (35 ps on the ``clk``
-  tree at SS).
-- The writer ignores the SDC's derates and uncertainty, so the arcs are
-  nominal. The block's 5% derates cost 20 ps of ``s_data`` hold at FF,
-  40 ps of ``s_data`` setup at SS and 11 ps of register-port hold at FF in
-  flat timing, which the models do not show. The top keeps that margin at
-  these ports or times them flat with ``sre.v`` and the SPEF.
-- The delivered SDC names the register nearest the mean arrival as the
-  budgets' reference, so it reads with the netlist only.
-- The kit's sequential libraries are read from copies without the clock
-  gates' ``when`` condition, as sign-off reads them; with the stock files the
-  shift models lost 11 of the 16 ``scan_in`` arcs.
+The abstract obstructs M1 to M9 and their vias over the whole block. The
+writer also obstructs the threshold implant layers (LVTN to SLVTP), which we
+take out: the top's placer keeps its cells off the block by the outline and
+its router reads only metal and cut layers, so no tool of the top reads
+them. Implant spacing across the block's edge is a matter of the merged GDS.
+
+Timing models
+-------------
+
+Each mode has a pair of models at each corner. A top reads the late model
+for the late analysis and the early one for the early analysis, for example
+``read_liberty -corner SS -max sre_func_SS_late.lib`` and
+``read_liberty -corner SS -min sre_func_SS_early.lib``. The two differ only
+in clock-to-output. OpenSTA keeps only the first of two arcs between the
+same pins, so one file cannot carry both, and a top that reads the late
+model alone reads hold at the outputs up to 134 ps better than flat timing
+(``res_valid`` at SS).
+
+The arcs carry the block's own sign-off timing, with its 5% derates (10% on
+the memories) and its clock uncertainty, by a stated margin that the
+writer's script sets:
+
+- ``write_timing_model`` gives nominal arcs, because it leaves out derates
+  and uncertainty. It is run with one corner loaded and without the SDC's
+  driving cells, since with several corners the fast model got the slow
+  clock-to-output and the writer counts a driving cell into every arc.
+- The block is then timed flat from the database with the delivered SDC,
+  and the nominal model in a wrapper with the same SDC, each port budget
+  set to zero at the clock port's edge. Every arc is the worst over the
+  port's paths, for each data edge, and the reset pins are timed against
+  their clock without the SDC's path delay limit.
+- Each arc's table moves by the difference plus 1 ps to the safe side:
+  setup, hold, late clock-to-output and the latest insertion move up, and
+  the early clock-to-output and the earliest insertion down.
+
+What the model gives up against flat timing:
+
+- It matches flat timing, plus 1 ps, only at the SDC's BUFx4 driver and
+  5 fF load. Setup and hold are single values that ignore the top's input
+  slew, and clock-to-output keeps the nominal slope over load.
+- Setup and hold at the inputs hold the block's own uncertainty (27 ps and
+  8 ps), and the top adds its own on top of it.
+- The insertion on each clock pin spans the earliest to the latest register
+  or memory, not the mean to which the budgets count.
+
+``make check-model-correlation`` times the delivered netlist, SPEF and SDC
+flat and reads the delivered models in a wrapper, for every port in both
+modes at SS, TT and FF, and fails where a model arc is more than 0.5 ps
+optimistic or a port has no arc. The constant bits (``res_data[61]``,
+``csr_rdata[31]``), the unread ``csr_wdata[31:24]`` and ``scan_en`` carry
+none. It uses the same timing procedure as the writer, so it shows that the
+files match flat timing at the SDC's driver and load, not that the
+procedure is right elsewhere. On the release 1.0 models it fails on every
+arc (MODEL_CORRELATION_R10).
+
+MODEL_CORRELATION_TABLE
 
 No top-level flat timing, DRC or LVS of the block inside a top has been run,
 and the abstract has not been placed in a top.

@@ -10,7 +10,7 @@ work=build/checks/bad_inputs
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 openroad_edit=(openroad -exit -no_init -threads 1)
 checks=("$@")
-[ ${#checks[@]} -gt 0 ] || checks=(chain-ends scan reset vt-mix clock-tree floorplan constraints views)
+[ ${#checks[@]} -gt 0 ] || checks=(chain-ends scan reset vt-mix clock-tree floorplan constraints views model-correlation)
 
 mkdir -p "$work" || exit 1
 failures=0
@@ -275,22 +275,27 @@ bad_constraints() {
 # file damaged: the fast functional model cut off halfway, the LEF without
 # the pin s_first, and the fast model replaced by the slow one under the fast
 # one's name, as a writer with both corners loaded would have made it.
+copy_views() {
+  local name=$1 file
+  rm -rf "$work/views_$name"
+  mkdir -p "$work/views_$name"
+  for file in "$(realpath "$views")"/*.*; do
+    ln -s "$file" "$work/views_$name/"
+  done
+}
+
 bad_views() {
   local good name
   [ -f "$views/sre.lef" ] || { not_made views "no views in $views (make views)"; return; }
   good=$(realpath "$views")
   for name in truncated lef corners; do
-    rm -rf "$work/views_$name"
-    mkdir -p "$work/views_$name"
-    for file in "$good"/*.*; do
-      ln -s "$file" "$work/views_$name/"
-    done
+    copy_views $name
   done
 
-  local lib=$work/views_truncated/sre_func_FF.lib
+  local lib=$work/views_truncated/sre_func_FF_late.lib
   rm "$lib"
-  head -c $(($(stat -c %s "$good/sre_func_FF.lib") / 2)) "$good/sre_func_FF.lib" > "$lib"
-  expect_failure views-truncated "FAIL +sre_func_FF.lib reads" \
+  head -c $(($(stat -c %s "$good/sre_func_FF_late.lib") / 2)) "$good/sre_func_FF_late.lib" > "$lib"
+  expect_failure views-truncated "FAIL +sre_func_FF_late.lib reads" \
     make --no-print-directory check-views VIEWS_DIR="$work/views_truncated" VIEW_MODES=func
 
   local lef=$work/views_lef/sre.lef
@@ -303,11 +308,37 @@ bad_views() {
       make --no-print-directory check-views VIEWS_DIR="$work/views_lef" VIEW_MODES=func
   fi
 
-  lib=$work/views_corners/sre_func_FF.lib
+  lib=$work/views_corners/sre_func_FF_late.lib
   rm "$lib"
-  sed 's/^library (sre_func_SS)/library (sre_func_FF)/' "$good/sre_func_SS.lib" > "$lib"
+  sed 's/^library (sre_func_SS)/library (sre_func_FF)/' "$good/sre_func_SS_late.lib" > "$lib"
   expect_failure views-corners "FAIL +.*clock-to-output falls from corner to corner" \
     make --no-print-directory check-views VIEWS_DIR="$work/views_corners" VIEW_MODES=func
+}
+
+# MODEL CORRELATION
+# The slow functional model is replaced by the writer's nominal model, one
+# file as release 1.0 delivered it, which leaves out the block's derates and
+# uncertainty and gives one clock-to-output for both analyses. Then one
+# setup arc is taken out of the good comparison.
+bad_model_correlation() {
+  local nominal=${NOMINAL_MODEL:-build/sre/views_models/sre_func_SS.lib}
+  local arcs=build/checks/model_correlation
+  [ -f "$views/sre.lef" ] || { not_made model-correlation "no views in $views (make views)"; return; }
+  [ -f "$nominal" ] || { not_made model-correlation "no nominal model $nominal (make views)"; return; }
+  copy_views nominal
+  rm "$work/views_nominal/sre_func_SS_late.lib" "$work/views_nominal/sre_func_SS_early.lib"
+  cp "$nominal" "$work/views_nominal/sre_func_SS.lib"
+  expect_failure model-correlation "s_data\[[0-9]+\] setup .* ps optimistic|MODEL CORRELATION FAIL" \
+    make --no-print-directory check-model-correlation VIEWS_DIR="$work/views_nominal" VIEW_MODES=func \
+      VIEW_CORNERS=SS CORRELATION_DIR="$work/correlation_nominal"
+
+  [ -f "$arcs/model_func_SS.arcs" ] || { not_made model-correlation-arc "no arcs in $arcs (make views)"; return; }
+  rm -rf "$work/correlation_arc"
+  mkdir -p "$work/correlation_arc"
+  cp "$arcs/flat_func_SS.arcs" "$work/correlation_arc/"
+  grep -v '^s_data\[7\] clk setup rise ' "$arcs/model_func_SS.arcs" > "$work/correlation_arc/model_func_SS.arcs"
+  expect_failure model-correlation-arc "s_data\[7\] clk setup rise has no arc in the model" \
+    python3 scripts/model_correlation.py "$views" "$work/correlation_arc" func SS
 }
 
 # SLACK AGAINST THE CLOSED DATABASE
@@ -358,6 +389,7 @@ for check in "${checks[@]}"; do
     constraints) bad_constraints ;;
     slack) bad_slack ;;
     views) bad_views ;;
+    model-correlation) bad_model_correlation ;;
     *) not_made "$check" "no such check" ;;
   esac
 done

@@ -33,7 +33,7 @@ proc ps {seconds} {
 # VIEWS PRESENT
 set files [list $design.gds $design.lef $design.v ${design}_$mode.sdc pin_order.txt]
 foreach corner $corners {
-  lappend files ${design}_$corner.spef ${design}_${mode}_$corner.lib
+  lappend files ${design}_$corner.spef ${design}_${mode}_${corner}_late.lib ${design}_${mode}_${corner}_early.lib
 }
 foreach file $files {
   set path $views_dir/$file
@@ -158,35 +158,38 @@ foreach box [$master getObstructions] {
 check [expr {[llength $obstructed] > 0}] "obstructions on [lsort -unique $obstructed]"
 
 # TIMING MODELS
-# Every corner's model is read into one session with its own corner, as a top
-# reads them, beside the kit's libraries, which hold the SDC's driving cell.
+# Every corner's pair of models is read into one session with its own corner,
+# the late one for the late analysis and the early one for the early, as a
+# top reads them, beside the kit's libraries, which hold the SDC's driving
+# cell.
 suppress_message STA 1212
 define_corners {*}$corners
 foreach corner $corners {
-  set file $views_dir/${design}_${mode}_$corner.lib
-  set read_ok [expr {![catch {
-    read_liberty -corner $corner $file
-    foreach kit_file [concat [kit_liberty $corner] [kit_macro_liberty]] {
-      read_liberty -corner $corner $kit_file
+  foreach {side suffix} {-max late -min early} {
+    set file $views_dir/${design}_${mode}_${corner}_$suffix.lib
+    set read_ok [expr {![catch {read_liberty -corner $corner $side $file} message]}]
+    check $read_ok "[file tail $file] reads[expr {$read_ok ? "" : ": $message"}]"
+    if {!$read_ok} {
+      finish
     }
-  } message]}]
-  check $read_ok "[file tail $file] reads[expr {$read_ok ? "" : ": $message"}]"
-  if {!$read_ok} {
-    finish
-  }
-  set library [sta::find_liberty ${design}_${mode}_$corner]
-  set cell [expr {$library eq "NULL" ? "NULL" : [$library find_liberty_cell $design]}]
-  if {$cell eq "NULL"} {
-    check 0 "[file tail $file] holds the library ${design}_${mode}_$corner with the cell $design"
-    finish
-  }
-  set missing {}
-  foreach port $ports {
-    if {[$cell find_liberty_port $port] eq "NULL"} {
-      lappend missing $port
+    set library_name [expr {$suffix eq "late" ? "${design}_${mode}_$corner" : "${design}_${mode}_${corner}_early"}]
+    set library [sta::find_liberty $library_name]
+    set cell [expr {$library eq "NULL" ? "NULL" : [$library find_liberty_cell $design]}]
+    if {$cell eq "NULL"} {
+      check 0 "[file tail $file] holds the library $library_name with the cell $design"
+      finish
     }
+    set missing {}
+    foreach port $ports {
+      if {[$cell find_liberty_port $port] eq "NULL"} {
+        lappend missing $port
+      }
+    }
+    check [expr {[llength $missing] == 0}] "[file tail $file] has every port ([llength $missing] missing[expr {[llength $missing] ? ": [lrange $missing 0 4]" : ""}])"
   }
-  check [expr {[llength $missing] == 0}] "[file tail $file] has every port ([llength $missing] missing[expr {[llength $missing] ? ": [lrange $missing 0 4]" : ""}])"
+  foreach kit_file [concat [kit_liberty $corner] [kit_macro_liberty]] {
+    read_liberty -corner $corner $kit_file
+  }
 }
 if {$failures} {
   finish
@@ -245,17 +248,18 @@ if {!$sdc_ok} {
   finish
 }
 
-# The model writer ignores derates and clock uncertainty, so the arcs are
-# nominal. They are reported as written.
+# The models carry the block's own derates and uncertainty, so they are
+# reported as written.
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
+set_clock_uncertainty 0 [all_clocks]
 
 # CLOCK INSERTION
 # The clock pins' tree delays as the model states them, rise edge.
 foreach clock {clk csr_clk} {
   set absent {}
   foreach corner $corners {
-    set stream [open $views_dir/${design}_${mode}_$corner.lib r]
+    set stream [open $views_dir/${design}_${mode}_${corner}_late.lib r]
     set lib_text [read $stream]
     close $stream
     set start [string first "pin(\"$clock\")" $lib_text]

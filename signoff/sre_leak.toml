@@ -110,3 +110,22 @@ reason = "no register has bit 31 and no result beat uses bit 61; both read 0 by 
 what = "unread_input"
 names = ["csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
 reason = "no register is wider than 24 bits, so the top byte of a write is ignored as the interface note states"
+
+# COMMITTED VIEWS
+# The small views in views/ must equal those that make views has just
+# written from this run's database.
+[[rebuilt]]
+committed = "views/sre.lef"
+built = "build/views/sre.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/pin_order.txt"
+built = "build/views/pin_order.txt"

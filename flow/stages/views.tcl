@@ -8,7 +8,41 @@ read_kit {SS} $::env(VIEWS_DB)
 # memories and the M5 to M7 straps included, so a top routes to the edge pins
 # and never over the block, whose parasitics were extracted alone. The M8 and
 # M9 straps become the VDD and VSS pins.
-write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef.tmp
+#
+# The writer also obstructs the threshold implant layers. A top needs none of
+# them, because its placer keeps cells off the block by the outline and its
+# router reads only metal and cut layers, so they are taken out.
+write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef.raw
+set tech [ord::get_db_tech]
+set stream [open $views_dir/$design.lef.raw r]
+set lines [split [read $stream] "\n"]
+close $stream
+set kept {}
+set obstruction 0
+set keep 1
+set dropped {}
+foreach line $lines {
+  if {[regexp {^\s*OBS\s*$} $line]} {
+    set obstruction 1
+  } elseif {$obstruction && [regexp {^\s*END\s*$} $line]} {
+    set obstruction 0
+    set keep 1
+  } elseif {$obstruction && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer_name]} {
+    set layer [$tech findLayer $layer_name]
+    set keep [expr {$layer ne "NULL" && [$layer getType] in {ROUTING CUT}}]
+    if {!$keep} {
+      lappend dropped $layer_name
+    }
+  }
+  if {$keep} {
+    lappend kept $line
+  }
+}
+puts "obstructions left out on [lsort -unique $dropped]"
+set stream [open $views_dir/$design.lef.tmp w]
+puts -nonewline $stream [join $kept "\n"]
+close $stream
+file delete $views_dir/$design.lef.raw
 file rename -force $views_dir/$design.lef.tmp $views_dir/$design.lef
 
 # NETLIST

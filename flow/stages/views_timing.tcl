@@ -1,4 +1,8 @@
 source flow/lib/openroad.tcl
+source flow/lib/port_arcs.tcl
+
+# Views sessions run side by side.
+set_thread_count 2
 
 set view $::env(VIEW)
 set mode $::env(MODE)
@@ -6,35 +10,13 @@ set corners $::env(CORNERS)
 set views_dir $::env(VIEWS_DIR)
 
 # LIBRARIES
-# The kit's clock gates pass CLK to GCLK only "when" ENA or SE is 1, and
-# OpenSTA passes no edge at all once either is held at 1. In shift mode every
-# register behind a gate would go untimed, so the sequential libraries are
-# read from copies without that condition on the clock arc, as sign-off reads
-# them.
 set kit_copies $stage_dir/views_kit
-file mkdir $kit_copies
 suppress_message STA 1212
 read_db $::env(VIEWS_DB)
 define_corners {*}$corners
 foreach corner $corners {
   foreach file [concat [kit_liberty $corner] [kit_macro_liberty]] {
-    if {[string match *_SEQ_* $file]} {
-      set stream [open $file r]
-      set text [read $stream]
-      close $stream
-      set gates [regsub -all {(timing_type : combinational_(?:rise|fall);\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} \
-        $text {\1} text]
-      if {$gates == 0} {
-        error "$file: no clock gate arc with the ENA or SE condition"
-      }
-      set copy $kit_copies/[file tail $file]
-      set stream [open $copy.[pid] w]
-      puts -nonewline $stream $text
-      close $stream
-      file rename -force $copy.[pid] $copy
-      set file $copy
-    }
-    read_liberty -corner $corner $file
+    read_liberty -corner $corner [liberty_for_timing $file $kit_copies]
   }
   read_spef -corner $corner $::env(VIEWS_SPEF)
 }
@@ -55,30 +37,24 @@ if {$view eq "sdc"} {
   }
 } elseif {$view eq "model"} {
 
-  # TIMING MODEL
+  # NOMINAL TIMING MODEL
   # Only one corner may be loaded. With several, the model writer gave the
   # fast view the slow corner's clock-to-output, which hides hold misses at
   # the top. The delivered SDC is read without its set_driving_cell lines,
   # because the writer counts the clock port's driving cell into every arc
-  # (35 ps on the slow clk tree here), and a top would then read hold better
-  # than flat timing gives.
+  # (35 ps on the slow clk tree here). The writer leaves out the SDC's
+  # derates and uncertainty, so its arcs are moved onto flat timing later.
   if {[llength $corners] != 1} {
     error "a timing model is written with one corner loaded, not $corners"
   }
-  set name ${design}_${mode}_$corners
-  set model_sdc $stage_dir/reports/views_$name.sdc
-  set input [open $views_dir/${design}_$mode.sdc r]
-  set output [open $model_sdc w]
-  while {[gets $input line] >= 0} {
-    if {![string match set_driving_cell* $line]} {
-      puts $output $line
-    }
-  }
-  close $input
-  close $output
-  read_sdc $model_sdc
-  write_timing_model -library_name $name -cell_name $design $views_dir/$name.lib.tmp
-  file rename -force $views_dir/$name.lib.tmp $views_dir/$name.lib
+  set stream [open $views_dir/${design}_$mode.sdc r]
+  set sdc_text [read $stream]
+  close $stream
+  read_sdc_text [sdc_without_drivers $sdc_text]
+  set model $::env(MODEL_FILE)
+  file mkdir [file dirname $model]
+  write_timing_model -library_name ${design}_${mode}_$corners -cell_name $design $model.tmp
+  file rename -force $model.tmp $model
 } else {
   error "VIEW is sdc or model, not $view"
 }
