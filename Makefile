@@ -106,24 +106,8 @@ route: $(BUILD)/5_route.odb
 $(STAMPS)/eco: $(BUILD)/5_route.odb $(call stage_inputs,flow/stages/eco.tcl) FORCE
 	$(stamp)
 
-# When the router stops on a pin without access point (DRT-1231), the stage
-# runs again from the routed database with the pins that its log named, at
-# most three times. The list is kept in the build folder for later runs.
-ECO_ACCESS_PINS := $(BUILD)/reports/5_2_eco_access_pins.txt
-
 $(BUILD)/5_2_eco.odb: $(STAMPS)/eco
-	@mkdir -p $(LOGS) $(BUILD)/reports
-	@for attempt in 1 2 3; do \
-	  echo "5_2_eco: $(LOGS)/5_2_eco.log (attempt $$attempt)"; \
-	  if STAGE_DIR=$(BUILD) ECO_ACCESS_PINS=$(ECO_ACCESS_PINS) $(OPENROAD) flow/stages/eco.tcl \
-	      > $(LOGS)/5_2_eco.log 2>&1; then exit 0; fi; \
-	  count=$$(cat $(ECO_ACCESS_PINS) 2>/dev/null | wc -l); \
-	  grep -o 'Pin [^ ]* does not have access point' $(LOGS)/5_2_eco.log | awk '{print $$2}' \
-	    >> $(ECO_ACCESS_PINS); \
-	  sort -u -o $(ECO_ACCESS_PINS) $(ECO_ACCESS_PINS); \
-	  if [ $$(wc -l < $(ECO_ACCESS_PINS)) -le $$count ]; then tail -20 $(LOGS)/5_2_eco.log; exit 1; fi; \
-	  cp $(LOGS)/5_2_eco.log $(LOGS)/5_2_eco_attempt$$attempt.log; \
-	done; tail -20 $(LOGS)/5_2_eco.log; exit 1
+	$(call run_stage,5_2_eco,$(OPENROAD) flow/stages/eco.tcl)
 
 eco: $(BUILD)/5_2_eco.odb
 

@@ -78,6 +78,12 @@ foreach inst $locked {
 check_placement -verbose
 
 # WIRES TO REDO
+# The clock tree's upper nets carry the tree builder's non-default rule
+# (CTS_NDR, 36 nm spacing on M1 and M2). Read back from the database, their
+# pin vias 27 nm from the supply rails count as 122 spacing markers. The
+# router then ripped up untouched nets around them and stopped on a pin of one
+# of those without an access point (DRT-1231, runs R10 and R12). These nets
+# are therefore routed again with the rest.
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -85,32 +91,11 @@ foreach net [$block getNets] {
   }
   set name [$net getName]
   set changed [expr {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]}]
-  if {($changed || $name in $eco_reroute_nets) && [$net getWire] ne "NULL"} {
+  set rule_net [expr {[$net getNonDefaultRule] ne "NULL"}]
+  if {($changed || $rule_net || $name in $eco_reroute_nets) && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr rerouted
   }
-}
-
-# The router can stop on a pin of an untouched net that finds no access point
-# among the wires around it (DRT-1231, run R10). The Makefile then runs the
-# stage again with the pins that the log named, and their nets are routed
-# again as well.
-if {[info exists ::env(ECO_ACCESS_PINS)] && [file exists $::env(ECO_ACCESS_PINS)]} {
-  set stream [open $::env(ECO_ACCESS_PINS) r]
-  foreach pin [split [string trim [read $stream]] "\n"] {
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
-      puts "ECO $pin had no access point, so its net [$net getName] is routed again"
-    }
-  }
-  close $stream
 }
 puts "ECO $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $stage_dir/reports/5_2_eco_congestion.rpt
