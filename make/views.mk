@@ -24,6 +24,10 @@ VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef .v) \
 .PHONY: views check-views check-model-correlation
 
 # SOURCE DATABASE
+# The SPEF and GDS are written with the database. Without this rule a
+# parallel make in an empty build folder finds no way to make them.
+$(VIEWS_SPEF) $(VIEWS_GDS): $(VIEWS_DB) ;
+
 $(VIEWS_DIR)/stamps/source: $(VIEWS_DB) $(VIEWS_SPEF) $(VIEWS_GDS) FORCE
 	$(stamp)
 
