@@ -29,6 +29,28 @@ if {$view eq "sdc"} {
   set ::clock_tree_built 1
   source constraints/${design}_$mode.sdc
   write_sdc -no_timestamp $views_dir/${design}_$mode.sdc.tmp
+
+  # write_sdc gives the memories' derates in a different order from run to
+  # run, and some twice, so each run of them is sorted and kept once.
+  set stream [open $views_dir/${design}_$mode.sdc.tmp r]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set sorted {}
+  set derates {}
+  foreach line [concat $lines [list ""]] {
+    if {[string match "set_timing_derate *" $line]} {
+      lappend derates $line
+      continue
+    }
+    if {[llength $derates] > 0} {
+      lappend sorted {*}[lsort -unique $derates]
+      set derates {}
+    }
+    lappend sorted $line
+  }
+  set stream [open $views_dir/${design}_$mode.sdc.tmp w]
+  puts -nonewline $stream [join [lrange $sorted 0 end-1] "\n"]
+  close $stream
   file rename -force $views_dir/${design}_$mode.sdc.tmp $views_dir/${design}_$mode.sdc
   foreach clock {clk csr_clk} {
     foreach corner $corners {
