@@ -47,7 +47,7 @@ There is one supply pair. ``VDD`` and ``VSS`` are pins on the block's own M8
 and M9 straps, 20 horizontal and 10 vertical for each net. The top joins
 them on M9, over the whole block, so that every strap is fed. The block's
 own static drop, with every M9 pin shape held at the supply, is 1.42% of
-VDD (9.9 mV at TT, leakage ECO database of run R12); the drop of the top's grid and bumps comes on
+VDD (9.9 mV at TT, leakage ECO database of run R13); the drop of the top's grid and bumps comes on
 top of this, within the 3% that the specification gives the whole rail.
 The workload's power at TT is given in the README with its run. The
 memories' share rests on their Liberty and the specification's allowance
@@ -57,19 +57,19 @@ estimate.
 Clocks and resets
 -----------------
 
-========== =========== ======================================================
-Clock      Period      Use
-========== =========== ======================================================
-``clk``    888.8 ps    sample port, result bus, the whole core
-``csr_clk`` 4.0 ns     register port
-========== =========== ======================================================
+=========== =========== ======================================================
+Clock       Period      Use
+=========== =========== ======================================================
+``clk``     888.8 ps    sample port, result bus, the whole core
+``csr_clk`` 4.0 ns      register port
+=========== =========== ======================================================
 
 The two clocks are asynchronous, and every crossing inside the block passes
 a two-flop synchronizer or is a qualified bus. In shift mode both clock pins
 carry the tester's 100 MHz clock and ``scan_en`` is 1. The tree inside the
-block is balanced to its registers' mean arrival, about 284 ps at SS and
-166 ps at FF on ``clk`` and 166 ps and 96 ps on ``csr_clk`` (views of run
-R12). The top balances its own tree to these insertion delays, which the
+block is balanced to its registers' mean arrival, about 285 ps at SS and
+167 ps at FF on ``clk`` and 166 ps and 96 ps on ``csr_clk`` (views of run
+R13). The top balances its own tree to these insertion delays, which the
 timing models carry.
 
 ``rst_n`` and ``csr_rst_n`` are asynchronous at the pins. Each resets its own
@@ -86,18 +86,18 @@ Each budget counts from the block's mean clock arrival, as the block's SDC
 states it, at SS, TT and FF, with a BUFx4_ASAP7_75t_R driving each input and
 5 fF on each output.
 
-============================================ ====== ========= =============
-Ports                                        Mode   Clock     Window (ps)
-============================================ ====== ========= =============
-``s_valid``, ``s_first``, ``s_data``,        func   ``clk``   inputs arrive
-``res_ready``                                                 0 to 400
-``s_ready``, ``res_valid``, ``res_last``,    func   ``clk``   outputs valid
-``res_data``                                                  0 to 355
+============================================ ====== =========== =============
+Ports                                        Mode   Clock       Window (ps)
+============================================ ====== =========== =============
+``s_valid``, ``s_first``, ``s_data``,        func   ``clk``     inputs arrive
+``res_ready``                                                   0 to 400
+``s_ready``, ``res_valid``, ``res_last``,    func   ``clk``     outputs valid
+``res_data``                                                    0 to 355
 ``csr_req``, ``csr_we``, ``csr_addr``,       func   ``csr_clk`` 0 to 1,600
 ``csr_wdata``
 ``csr_ack``, ``csr_rdata``                   func   ``csr_clk`` 0 to 1,600
-every port                                   shift  both      0 to 4,000
-============================================ ====== ========= =============
+every port                                   shift  both        0 to 4,000
+============================================ ====== =========== =============
 
 The block closes every budget in both modes at every corner. A top whose
 flat timing reads this block should expect hold inside it 4 to 6 ps worse
@@ -180,9 +180,38 @@ optimistic or a port has no arc. The constant bits (``res_data[61]``,
 none. It uses the same timing procedure as the writer, so it shows that the
 files match flat timing at the SDC's driver and load, not that the
 procedure is right elsewhere. On the release 1.0 models it fails on every
-arc (MODEL_CORRELATION_R10).
+arc, up to 134 ps optimistic (run R13 record).
 
-MODEL_CORRELATION_TABLE
+The worst pessimism per group over both modes and the three corners, in run
+R13 (a negative figure would be optimistic):
+
+==================== ====================== ====== ========== ==========
+Group                Arc                      Arcs Least (ps)  Most (ps)
+==================== ====================== ====== ========== ==========
+clock tree           latest insertion           24        1.0        1.0
+clock tree           earliest insertion         24        1.0        1.0
+register port in     hold                      408        1.0        1.0
+register port in     setup                     408        1.0        1.0
+register port out    early clock-to-output     384        1.0        1.0
+register port out    late clock-to-output      384        1.0        1.0
+reset                hold                       12        1.0        1.0
+reset                setup                      24        1.0        1.0
+result bus           early clock-to-output     780        1.0        1.0
+result bus           hold                       12        1.0        1.0
+result bus           late clock-to-output      780        1.0        1.0
+result bus           setup                      12        1.0        1.0
+sample port          early clock-to-output      12        1.0        1.0
+sample port          hold                    3,096        1.0        1.0
+sample port          late clock-to-output       12        1.0        1.0
+sample port          setup                   3,096        1.0        1.0
+scan in              hold                      192        1.0        1.0
+scan in              setup                     192        1.0        1.0
+scan out             early clock-to-output     192        1.0        1.0
+scan out             late clock-to-output      192        1.0        1.0
+==================== ====================== ====== ========== ==========
+
+Every arc sits 1.0 ps on the safe side, the writer's margin, because the
+delivered netlist times as the database does.
 
 No top-level flat timing, DRC or LVS of the block inside a top has been run,
 and the abstract has not been placed in a top.

@@ -7,14 +7,14 @@ sre,cycles_per_pass,2059.89
 sre,die_area_um2,24748.1
 sre,excepted_endpoints,1096
 sre,exceptions,12
-sre,hold_slack_ns,0.012123
+sre,hold_slack_ns,0.011623
 sre,max_delays_ns,0.8888
 sre,period_ns,0.8888
-sre,power_mw,67.9513
-sre,setup_slack_ns,0.039696
+sre,power_mw,67.9511
+sre,setup_slack_ns,0.039605
 sre,synth_cells,65182
 sre,timed_endpoints,27900
-sre,wire_length_um,312408
+sre,wire_length_um,312405
 sre_leak,bench_search_cycles,78276
 sre_leak,bench_search_passes,38
 sre_leak,cell_area_um2,8694.56
@@ -23,11 +23,11 @@ sre_leak,cycles_per_pass,2059.89
 sre_leak,die_area_um2,24748.1
 sre_leak,excepted_endpoints,1096
 sre_leak,exceptions,12
-sre_leak,hold_slack_ns,0.01219
+sre_leak,hold_slack_ns,0.011623
 sre_leak,max_delays_ns,0.8888
 sre_leak,period_ns,0.8888
-sre_leak,power_mw,66.948
-sre_leak,setup_slack_ns,0.040498
+sre_leak,power_mw,66.9482
+sre_leak,setup_slack_ns,0.04069
 sre_leak,synth_cells,65182
 sre_leak,timed_endpoints,27900
-sre_leak,wire_length_um,312408
+sre_leak,wire_length_um,312405

@@ -23,28 +23,32 @@ flow in `runs/r09_clean_rebuild.rst`; R12 places the same database as R10.
 
 The RTL is frozen at commit 12ec628 (specification, RTL freeze).
 
-- **Signed off: R12.** `make signoff SIGNOFF_ARGS=--record` ran once,
-  uninterrupted, in a fresh clone with an empty build folder at commit
-  381c39e (`runs/r12_closure.rst`). The closed database ended **SIGNOFF
-  PASS** (28 passed, 6 with nothing to judge) with every own check passing,
-  and the leakage ECO's database ended **SIGNOFF PASS** (29 passed) with its
-  Vt mix, floorplan and pin order, and slack comparison passing; the views
-  were written and read back. `runs/signoff.csv` holds both runs' figures.
-  Commit 66694b6 changed only comments in a flow file; rebuilt from R12's
-  build folder, its stages wrote byte-identical databases, and no later
-  commit changes a stage input.
-- **Hand-off margins met.** Hold is +12.1 ps at FF (at least 10 ps asked),
-  and the clk port registers lie within 33.4 ps of the mean (44.4 ps bound,
-  11.0 ps inside), so the pending list (`signoff/pending`) is removed.
-- **Release 1.0** at commit 8558a5a: `signoff run --release` passed on both
-  configurations (section below).
+- **Signed off: R13, in three passes.** `make signoff SIGNOFF_ARGS=--record`
+  started in a fresh clone with an empty build folder at commit 21e06d0
+  and built every stage to the leakage ECO in one go, the ECO stage in one
+  attempt; its views step then stopped on a make rule that only a parallel
+  make in an empty folder shows (fixed in b5339f7). In the same build
+  folder, with no stage rerun, `make signoff` at b5339f7 ended the closed
+  database's sign-off **SIGNOFF PASS** (28 passed) with every own check
+  passing, and showed that `write_sdc` orders the memories' derates
+  differently from run to run (fixed in 21b4db7). At 21b4db7 the views were
+  written, read back and correlated with flat timing, and the leakage ECO's
+  database ended **SIGNOFF PASS** (30 passed), its `rebuilt` check
+  matching the committed views, with its Vt mix, floorplan and pin order,
+  and slack comparison passing (`runs/r13_release_1_1.rst`). No single
+  uninterrupted `make signoff` has run at the release commit.
+- **Hand-off margins met.** Hold is +11.6 ps at FF (at least 10 ps asked),
+  and the clk port registers lie within 32.8 ps of the mean (44.4 ps
+  bound).
+- **Release 1.1** at commit @REL@: `signoff run --release` passed on both
+  configurations (section below). Release 1.0 stays at 8558a5a.
 
-| Target | Limit | Closed (R12) | After the leakage ECO (R12) |
+| Target | Limit | Closed (R13) | After the leakage ECO (R13) |
 | --- | --- | --- | --- |
-| Setup at SS, extracted | slack ≥ 0 at 888.8 ps (hand-off ≥ 10 ps) | +39.7 ps | +40.5 ps |
-| Hold, both modes, all corners | slack ≥ 0 (hand-off ≥ 10 ps) | +12.1 ps (FF) | +12.2 ps (FF) |
-| Port skew at the clk port registers | ≤ 44.4 ps (hand-off ≤ 34.4 ps) | 33.4 ps | 33.4 ps |
-| Clock slew at TT | ≤ 60 ps | 38.2 ps | 38.2 ps |
+| Setup at SS, extracted | slack ≥ 0 at 888.8 ps (hand-off ≥ 10 ps) | +39.6 ps | +40.7 ps |
+| Hold, both modes, all corners | slack ≥ 0 (hand-off ≥ 10 ps) | +11.6 ps (FF) | +11.6 ps (FF) |
+| Port skew at the clk port registers | ≤ 44.4 ps (hand-off ≤ 34.4 ps) | 32.8 ps | 32.8 ps |
+| Clock slew at TT | ≤ 60 ps | 38.1 ps | 38.1 ps |
 | Static IR drop | ≤ 3% | 1.45% (10.1 mV) | 1.42% (9.9 mV) |
 | DRC, routing rules, LVS | none beyond a stock block's | 0 | 0 |
 | Power on the workload at TT | (estimate) | 67.95 mW | 66.95 mW |
@@ -57,17 +61,44 @@ The RTL is frozen at commit 12ec628 (specification, RTL freeze).
 | Synthesized cells | ≤ 104,000 (size check) | 65,182 | 65,182 |
 | Placed standard cells | about 68,000 (specification, Size) | 68,465 and 3,346 taps | 68,465 |
 | Utilization | 54% | 54.1% | 54.1% |
-| Clock insertion and skew at the registers | ≤ 444 ps, ≤ 89 ps | 339.4 ps, 61.2 ps (own check) | not measured; the tree's cells and wires are unchanged (frozen check) |
-| SLVT / RVT share | ≤ 25% / ≥ 30% after the leakage ECO | 0.1% / 0.0% | 0.1% / 72.7% (own check) |
+| Clock insertion and skew at the registers | ≤ 444 ps, ≤ 89 ps | 339.4 ps, 61.4 ps (own check) | not measured; the tree's cells and wires are unchanged (frozen check) |
+| SLVT / RVT share | ≤ 25% / ≥ 30% after the leakage ECO | 0.1% / 0.0% | 0.1% / 72.6% (own check) |
+| Timing models against flat timing | none optimistic by more than 0.5 ps (own check) | -- | 10,236 arcs, each 1.0 ps pessimistic |
 
-All figures are from run R12 at commit 381c39e: the sign-off runs of
-`signoff/sre.toml` and `signoff/sre_leak.toml`, and the own checks where
-marked. Paths through the memories and their power are estimates, because
+All figures are from run R13 (`runs/r13_release_1_1.rst`): the closed
+database's sign-off run and own checks at commit b5339f7, and the views, the
+model correlation and the leakage ECO's sign-off run at commit 21b4db7, in
+the build folder of a clean build at 21e06d0; no stage input changed in
+between. Paths through the memories and their power are estimates, because
 their views are typical only. The own checks (scan shift through all 16
 chains, the four-state reset simulation, floorplan and pin order, Vt mix,
-clock tree, and the slack comparison of the ECO) passed, and each is seen
-to fail on a bad input (`make check-bad-inputs`, `runs/r06_own_checks.rst`,
-`runs/r12_closure.rst`).
+clock tree, the slack comparison of the ECO and the model correlation)
+passed, and each is seen to fail on a bad input (`make check-bad-inputs`,
+`runs/r06_own_checks.rst`, `runs/r13_release_1_1.rst`).
+
+## Release 1.1
+
+Release 1.1 is commit @REL@: the frozen RTL of 12ec628, the flow of 21b4db7
+(whose stages equal those of 21e06d0), the databases of run R13 and their
+views. It corrects three things in the
+hand-off of release 1.0:
+
+- The timing models carry the block's own sign-off timing, with its derates
+  and uncertainty, as a late and an early model for each mode at SS, TT and
+  FF (`doc/integration.rst`, timing models). `make
+  check-model-correlation`, run by `make signoff`, times the delivered
+  netlist, SPEF and SDC flat against them: in R13 no arc of 10,236 is
+  optimistic, and on the release 1.0 models every arc is, by up to 134 ps.
+- The ECO stage routes in one attempt. The clock tree's non-default-rule
+  nets are routed again with the changed nets, which removes the spacing
+  markers that made the router stop on DRT-1231 (`runs/r13_release_1_1.rst`).
+- The LEF, the SDCs, the pin order and the models are committed in `views/`
+  and compared with the views just built by sign-off's `rebuilt` check. The
+  abstract no longer obstructs the implant layers.
+
+At that commit, on R13's build folder, `signoff run --release` ended:
+
+@RELEASE_LINES@
 
 ## Release 1.0
 
@@ -79,10 +110,9 @@ build folder, `signoff run --release` ended:
     SIGNOFF PASS sre: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS sre_leak: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-with the `record` check matching `runs/signoff.csv` in both, and no pending
-row. The hand-off views are those that `make views` writes into
-`build/views` (`doc/integration.rst`); they are not committed. Later
-commits change only records and documents.
+with the `record` check matching `runs/signoff.csv` of R12 in both, and no
+pending row. Its views were built by `make views` and not committed, and
+its timing models were nominal.
 
 ## Tools
 
@@ -114,21 +144,19 @@ the own checks (`check-scan`, `check-reset`, `check-floorplan`,
 database in `build/sre_leak/`), its sign-off run and checks
 (`signoff-leak`: `signoff run signoff/sre_leak.toml`, the Vt mix and pin
 order, and `compare-slack` against the closed database), and the hand-off
-views (`views`, into `build/views/`, read back by `check-views`).
+views (`views`, into `build/views/`, read back by `check-views` and compared
+with flat timing by `check-model-correlation`). `make update-views` copies
+the small text views into `views/`, where sign-off's `rebuilt` check
+compares them.
 `SIGNOFF_ARGS=--record` records the sign-off figures in `runs/signoff.csv`.
 A stage reruns when the content of any file that its script reads changes
-(`scripts/stage_inputs.py`). R12's `make signoff` took 2 h 52 min on
-eight threads (the ECO stage twice), of which the closed database and its
-sign-off took 2 h 7 min. `make check-bad-inputs` shows each own
+(`scripts/stage_inputs.py`). R13's `make signoff` took 1 h 50 min up to its stop at the views, and
+its second and third passes 27 and 25 minutes, on eight threads. `make check-bad-inputs` shows each own
 check failing on a bad input. `python3 model/make_cases.py` rewrites the
 bench cases from the reference model.
 
 ## Open items
 
-- The ECO stage's router can stop on a pin of an untouched net without an
-  access point (DRT-1231); the Makefile then reruns the stage with that
-  net routed again. R12 needed two attempts (about 28 minutes each), R10
-  three. The cause is not found.
 - The chain ends are aimed at the mean arrival of the data ports'
   registers, which commit 381c39e chose on a misreading of sign-off's port
   skew; sign-off counts from the mean of all registers. R12's ends lie
@@ -149,11 +177,25 @@ bench cases from the reference model.
 - The Vt mix judges the RVT floor only with `LEAKAGE_ECO=1`, and the
   clock-tree check with `IDEAL_CLOCKS=1` gives no useful figure before the
   tree.
-- `make check-bad-inputs` needs the views in `build/views` for its views
-  case.
-- The timing models carry nominal arcs: the block's 5% derates are not in
-  them (`doc/integration.rst`).
+- `make check-bad-inputs` needs the views in `build/views`, the writer's
+  nominal model and the last correlation's arcs for its views and model
+  correlation cases.
+- The timing models equal flat timing, plus 1 ps, only at the SDC's driver
+  and load; away from it their slopes are nominal. The model correlation
+  check uses the same timing procedure as the model writer, so it shows that
+  the delivered files match flat timing there, not that the procedure is
+  right. A top must read the early models for the early analysis: the late
+  model alone reads hold at the outputs up to 134 ps better than flat
+  timing (`doc/integration.rst`).
 - Synthesis merges the Liberty files for ABC, because the installed ABC keeps
   only the last of several (`runs/r05_abc_library.rst`), and the stream adds
   the database's wire segments, because KLayout's DEF reader drops the
   extension of a joined path end (`runs/r07_first_pass.rst`).
+
+Closed in release 1.1, by run R13:
+
+- The ECO stage's router stopped on DRT-1231 and the Makefile reran the
+  stage (R12 two attempts, R10 three). R13's ECO stage routed in one
+  attempt, and the retry is removed.
+- The timing models carried nominal arcs, without the block's derates and
+  uncertainty. R13's models pass the model correlation check.
