@@ -167,4 +167,12 @@ driver and load.
 Release runs
 ------------
 
-@RELEASE@
+At commit d81dbc6, which records this run, ``signoff run --release`` ran on
+both configurations against R13's build folder, each with its own output
+folder, from 18:47 to 19:06::
+
+    SIGNOFF PASS sre: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sre_leak: 31 passed; not applicable: antenna, levels, faults
+
+The ``record`` check compared 18 items of each with ``runs/signoff.csv``
+and passed, and ``rebuilt`` passed 16 of 16.

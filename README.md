@@ -40,7 +40,7 @@ The RTL is frozen at commit 12ec628 (specification, RTL freeze).
 - **Hand-off margins met.** Hold is +11.6 ps at FF (at least 10 ps asked),
   and the clk port registers lie within 32.8 ps of the mean (44.4 ps
   bound).
-- **Release 1.1** at commit @REL@: `signoff run --release` passed on both
+- **Release 1.1** at commit d81dbc6: `signoff run --release` passed on both
   configurations (section below). Release 1.0 stays at 8558a5a.
 
 | Target | Limit | Closed (R13) | After the leakage ECO (R13) |
@@ -78,7 +78,7 @@ passed, and each is seen to fail on a bad input (`make check-bad-inputs`,
 
 ## Release 1.1
 
-Release 1.1 is commit @REL@: the frozen RTL of 12ec628, the flow of 21b4db7
+Release 1.1 is commit d81dbc6: the frozen RTL of 12ec628, the flow of 21b4db7
 (whose stages equal those of 21e06d0), the databases of run R13 and their
 views. It corrects three things in the
 hand-off of release 1.0:
@@ -98,7 +98,12 @@ hand-off of release 1.0:
 
 At that commit, on R13's build folder, `signoff run --release` ended:
 
-@RELEASE_LINES@
+    SIGNOFF PASS sre: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sre_leak: 31 passed; not applicable: antenna, levels, faults
+
+with `rebuilt` matching the committed views (16 of 16) and the `record`
+check matching `runs/signoff.csv` (18 of 18 in each). Later commits change
+only records and documents.
 
 ## Release 1.0
 
@@ -133,7 +138,7 @@ through `signoff run signoff/sre.toml --only lock,design,bench,coverage,mutants`
 proves the placed netlist against the RTL (`size`, `equiv`, `rtl`), and runs
 `signoff run --early` on the globally placed database, and it tries the
 chain-end moves on every scan chain of the placed database
-(`make check-chain-end-moves`). `.ci/run` passed at commit 8558a5a in a
+(`make check-chain-end-moves`). `.ci/run` passed at commit 21e06d0 in a
 clean clone with an empty `HOME` in 13 minutes.
 
 `make signoff` builds the design from the checkout to GDS (stages `synth`,
