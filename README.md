@@ -13,11 +13,12 @@ the notes for the DSP top level are in `doc/integration.rst`.
 
 <img src="runs/layout_final.png" alt="Routed layout by unit" height="600">
 
-The routed block of run R12 (111.78 µm wide, 221.40 µm tall), drawn by the
+The routed block of run R13 (111.78 µm wide, 221.40 µm tall), drawn by the
 finish stage from its final database with the cells coloured by unit, the
 six memories, the upper levels of the clock tree and the pins; supply straps
 are left out. R8's (`runs/layout_units_r8.png`) is read against the data
-flow in `runs/r09_clean_rebuild.rst`; R12 places the same database as R10.
+flow in `runs/r09_clean_rebuild.rst`; R13 places the same database as R10
+and R12.
 
 ## Status
 
