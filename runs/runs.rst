@@ -42,12 +42,15 @@ R12 381c39e     sign-off    +39.7    0        +12.1     --       0   8,695    al
 R13 21e06d0     det. route  +39.3    0        +8.6      --       0   8,791    databases byte-identical to R12's
 R13 21e06d0     ECO         +39.6    0        +11.6     --       0   --       one attempt, 50 nets routed again
 R13 b5339f7     sign-off    +39.6    0        +11.6     --       0   8,695    all checks pass (record R13)
+R14 ae66ef7     det. route  +39.3    0        +8.6      --       0   8,791    clean make signoff, other machine
+R14 ae66ef7     ECO         +39.6    0        +11.6     --       0   --       one attempt
+R14 ae66ef7     sign-off    +39.6    0        +11.6     --       0   8,695    all checks pass, equal to R13 (record R14)
 === =========== =========== ======== ======== ========= ======== === ======== ========================================
 
 Records: ``r01_engine_count.rst``, ``r02_abc_script.rst``,
 ``r03_placement.rst``, ``r04_bench.rst``, ``r05_abc_library.rst``,
 ``r06_own_checks.rst``, ``r07_first_pass.rst``, ``r08_second_pass.rst``,
 ``r09_clean_rebuild.rst``, ``r10_margins.rst``, ``r11_leakage_eco.rst``,
-``r12_closure.rst``, ``r13_release_1_1.rst``.
+``r12_closure.rst``, ``r13_release_1_1.rst``, ``r14_clean_release.rst``.
 In the sign-off rows the hold column is the worst of both modes and all
 corners, and \* marks 21,563 judged DRC markers and 2 router markers.

@@ -13,38 +13,33 @@ the notes for the DSP top level are in `doc/integration.rst`.
 
 <img src="runs/layout_final.png" alt="Routed layout by unit" height="600">
 
-The routed block of run R13 (111.78 µm wide, 221.40 µm tall), drawn by the
+The routed block of run R14 (111.78 µm wide, 221.40 µm tall), drawn by the
 finish stage from its final database with the cells coloured by unit, the
 six memories, the upper levels of the clock tree and the pins; supply straps
 are left out. R8's (`runs/layout_units_r8.png`) is read against the data
-flow in `runs/r09_clean_rebuild.rst`; R13 places the same database as R10
-and R12.
+flow in `runs/r09_clean_rebuild.rst`. R14 places the same database as R10,
+R12 and R13, and its picture is byte-identical to R13's.
 
 ## Status
 
 The RTL is frozen at commit 12ec628 (specification, RTL freeze).
 
-- **Signed off: R13, in three passes.** `make signoff SIGNOFF_ARGS=--record`
-  started in a fresh clone with an empty build folder at commit 21e06d0
-  and built every stage to the leakage ECO in one go, the ECO stage in one
-  attempt; its views step then stopped on a make rule that only a parallel
-  make in an empty folder shows (fixed in b5339f7). In the same build
-  folder, with no stage rerun, `make signoff` at b5339f7 ended the closed
-  database's sign-off **SIGNOFF PASS** (28 passed) with every own check
-  passing, and showed that `write_sdc` orders the memories' derates
-  differently from run to run (fixed in 21b4db7). At 21b4db7 the views were
-  written, read back and correlated with flat timing, and the leakage ECO's
-  database ended **SIGNOFF PASS** (30 passed), its `rebuilt` check
-  matching the committed views, with its Vt mix, floorplan and pin order,
-  and slack comparison passing (`runs/r13_release_1_1.rst`). No single
-  uninterrupted `make signoff` has run at the release commit.
+- **Signed off: R14.** `make signoff SIGNOFF_ARGS=--record` ran once, in a
+  fresh clone with an empty build folder and an empty `HOME`, at commit
+  ae66ef7, and ended with status 0 after 1 h 59 min on eight threads. The
+  closed database ended **SIGNOFF PASS** (28 passed) and the leakage ECO's
+  database **SIGNOFF PASS** (30 passed), its `rebuilt` check matching the
+  committed views (16 of 16), and every own check passed, the model
+  correlation included (`runs/r14_clean_release.rst`). Every figure equals
+  that of R13, which built the same flow in three passes
+  (`runs/r13_release_1_1.rst`).
 - **Hand-off margins met.** Hold is +11.6 ps at FF (at least 10 ps asked),
   and the clk port registers lie within 32.8 ps of the mean (44.4 ps
   bound).
 - **Release 1.1** at commit d81dbc6: `signoff run --release` passed on both
   configurations (section below). Release 1.0 stays at 8558a5a.
 
-| Target | Limit | Closed (R13) | After the leakage ECO (R13) |
+| Target | Limit | Closed (R14) | After the leakage ECO (R14) |
 | --- | --- | --- | --- |
 | Setup at SS, extracted | slack ≥ 0 at 888.8 ps (hand-off ≥ 10 ps) | +39.6 ps | +40.7 ps |
 | Hold, both modes, all corners | slack ≥ 0 (hand-off ≥ 10 ps) | +11.6 ps (FF) | +11.6 ps (FF) |
@@ -66,11 +61,8 @@ The RTL is frozen at commit 12ec628 (specification, RTL freeze).
 | SLVT / RVT share | ≤ 25% / ≥ 30% after the leakage ECO | 0.1% / 0.0% | 0.1% / 72.6% (own check) |
 | Timing models against flat timing | none optimistic by more than 0.5 ps (own check) | -- | 10,236 arcs, each 1.0 ps pessimistic |
 
-All figures are from run R13 (`runs/r13_release_1_1.rst`): the closed
-database's sign-off run and own checks at commit b5339f7, and the views, the
-model correlation and the leakage ECO's sign-off run at commit 21b4db7, in
-the build folder of a clean build at 21e06d0; no stage input changed in
-between. Paths through the memories and their power are estimates, because
+All figures are from run R14 (`runs/r14_clean_release.rst`), a clean
+`make signoff` at commit ae66ef7. Paths through the memories and their power are estimates, because
 their views are typical only. The own checks (scan shift through all 16
 chains, the four-state reset simulation, floorplan and pin order, Vt mix,
 clock tree, the slack comparison of the ECO and the model correlation)
@@ -139,8 +131,8 @@ through `signoff run signoff/sre.toml --only lock,design,bench,coverage,mutants`
 proves the placed netlist against the RTL (`size`, `equiv`, `rtl`), and runs
 `signoff run --early` on the globally placed database, and it tries the
 chain-end moves on every scan chain of the placed database
-(`make check-chain-end-moves`). `.ci/run` passed at commit 21e06d0 in a
-clean clone with an empty `HOME` in 13 minutes.
+(`make check-chain-end-moves`). `.ci/run` passed at commit ae66ef7 in a
+clean clone with an empty `HOME` in 14 minutes.
 
 `make signoff` builds the design from the checkout to GDS (stages `synth`,
 `floorplan`, `gplace`, `place`, `cts`, `grt`, `route`, `eco`, `final`, each
@@ -156,8 +148,8 @@ the small text views into `views/`, where sign-off's `rebuilt` check
 compares them.
 `SIGNOFF_ARGS=--record` records the sign-off figures in `runs/signoff.csv`.
 A stage reruns when the content of any file that its script reads changes
-(`scripts/stage_inputs.py`). R13's `make signoff` took 1 h 50 min up to its stop at the views, and
-its second and third passes 27 and 25 minutes, on eight threads. `make check-bad-inputs` shows each own
+(`scripts/stage_inputs.py`). R14's `make signoff` took 1 h 59 min on eight
+threads, half of it in detailed routing and the ECO stage. `make check-bad-inputs` shows each own
 check failing on a bad input. `python3 model/make_cases.py` rewrites the
 bench cases from the reference model.
 
@@ -198,10 +190,10 @@ bench cases from the reference model.
   the database's wire segments, because KLayout's DEF reader drops the
   extension of a joined path end (`runs/r07_first_pass.rst`).
 
-Closed in release 1.1, by run R13:
+Closed in release 1.1, by runs R13 and R14:
 
 - The ECO stage's router stopped on DRT-1231 and the Makefile reran the
-  stage (R12 two attempts, R10 three). R13's ECO stage routed in one
-  attempt, and the retry is removed.
+  stage (R12 two attempts, R10 three). The ECO stages of R13 and R14 routed
+  in one attempt, and the retry is removed.
 - The timing models carried nominal arcs, without the block's derates and
-  uncertainty. R13's models pass the model correlation check.
+  uncertainty. The models of R13 and R14 pass the model correlation check.
