@@ -273,8 +273,11 @@ bad_constraints() {
 # HAND-OFF VIEWS
 # Each case is a copy of the delivered views, linked file by file, with one
 # file damaged: the fast functional model cut off halfway, the LEF without
-# the pin s_first, and the fast model replaced by the slow one under the fast
-# one's name, as a writer with both corners loaded would have made it.
+# the pin s_first, the fast model replaced by the slow one under the fast
+# one's name, as a writer with both corners loaded would have made it, the
+# LEF's obstructions stopping 1.057 um short of the south and north edges and
+# the clk pin a signal, as the abstract writer gives them, and the slow model
+# with its area line unterminated, as the model writer gives it.
 copy_views() {
   local name=$1 file
   rm -rf "$work/views_$name"
@@ -288,7 +291,7 @@ bad_views() {
   local good name
   [ -f "$views/sre.lef" ] || { not_made views "no views in $views (make views)"; return; }
   good=$(realpath "$views")
-  for name in truncated lef corners; do
+  for name in truncated lef corners obstruction area; do
     copy_views $name
   done
 
@@ -313,6 +316,20 @@ bad_views() {
   sed 's/^library (sre_func_SS)/library (sre_func_FF)/' "$good/sre_func_SS_late.lib" > "$lib"
   expect_failure views-corners "FAIL +.*clock-to-output falls from corner to corner" \
     make --no-print-directory check-views VIEWS_DIR="$work/views_corners" VIEW_MODES=func
+
+  lef=$work/views_obstruction/sre.lef
+  rm "$lef"
+  awk '/^  OBS$/ { obstruction = 1 } obstruction && /^ +RECT / { $0 = "     RECT  0 1.057 111.78 220.343 ;" }
+    /^  PIN clk$/ { clock = 1 } clock && /USE CLOCK/ { sub(/CLOCK/, "SIGNAL"); clock = 0 } { print }' \
+    "$good/sre.lef" > "$lef"
+  expect_failure views-obstruction "FAIL +obstructions cover the whole outline on M1 to M9 \(9 layers|FAIL +clock pins are of use CLOCK \(clk SIGNAL" \
+    make --no-print-directory check-views VIEWS_DIR="$work/views_obstruction" VIEW_MODES=func
+
+  lib=$work/views_area/sre_func_SS_late.lib
+  rm "$lib"
+  sed -E 's/^( *area : [0-9.]+) ;$/\1 /' "$good/sre_func_SS_late.lib" > "$lib"
+  expect_failure views-area "FAIL +sre_func_SS_late.lib ends every simple attribute with a semicolon \(1 do not" \
+    make --no-print-directory check-views VIEWS_DIR="$work/views_area" VIEW_MODES=func
 }
 
 # MODEL CORRELATION

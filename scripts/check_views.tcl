@@ -152,10 +152,31 @@ foreach {supply type} {VDD POWER VSS GROUND} {
   check [expr {$shapes > 0}] "$supply is a $type pin of $shapes shapes on [lsort -unique $layers]"
 }
 set obstructed {}
+set covered {}
 foreach box [$master getObstructions] {
-  lappend obstructed [[$box getTechLayer] getName]
+  set layer_name [[$box getTechLayer] getName]
+  lappend obstructed $layer_name
+  if {[$box xMin] <= 0 && [$box yMin] <= 0 && [$box xMax] >= [$master getWidth] && [$box yMax] >= [$master getHeight]} {
+    lappend covered $layer_name
+  }
 }
 check [expr {[llength $obstructed] > 0}] "obstructions on [lsort -unique $obstructed]"
+
+# A top must not route inside the outline on any layer that the block uses.
+set open_layers {}
+foreach layer_name {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+  if {$layer_name ni $covered} {
+    lappend open_layers $layer_name
+  }
+}
+check [expr {[llength $open_layers] == 0}] "obstructions cover the whole outline on M1 to M9 ([llength $open_layers] layers not: $open_layers)"
+set clock_uses {}
+foreach clock {clk csr_clk} {
+  set use [expr {[dict exists $lef_pins $clock] ? [[dict get $lef_pins $clock] getSigType] : "missing"}]
+  lappend clock_uses "$clock $use"
+}
+check [expr {$clock_uses eq "{clk CLOCK} {csr_clk CLOCK}"}] "clock pins are of use CLOCK ([join $clock_uses {, }])"
+check [$master getSymmetryX] "$design may be mirrored about the x axis (SYMMETRY X)"
 
 # TIMING MODELS
 # Every corner's pair of models is read into one session with its own corner,
@@ -186,6 +207,15 @@ foreach corner $corners {
       }
     }
     check [expr {[llength $missing] == 0}] "[file tail $file] has every port ([llength $missing] missing[expr {[llength $missing] ? ": [lrange $missing 0 4]" : ""}])"
+    set area [get_property [get_lib_cells $library_name/$design] area]
+    check [expr {abs($area - $width * $height) < 0.01}] "[file tail $file] gives the outline's area ($area um2)"
+
+    # OpenSTA reads a simple attribute without its semicolon, stricter
+    # readers do not.
+    set stream [open $file r]
+    set unterminated [regexp -all -line {^\s*\w+\s*:[^;\{]*$} [read $stream]]
+    close $stream
+    check [expr {$unterminated == 0}] "[file tail $file] ends every simple attribute with a semicolon ($unterminated do not)"
   }
   foreach kit_file [concat [kit_liberty $corner] [kit_macro_liberty]] {
     read_liberty -corner $corner $kit_file

@@ -12,8 +12,18 @@ read_kit {SS} $::env(VIEWS_DB)
 # The writer also obstructs the threshold implant layers. A top needs none of
 # them, because its placer keeps cells off the block by the outline and its
 # router reads only metal and cut layers, so they are taken out.
+#
+# The writer's obstructions stop 1.057 um short of the south and north
+# edges, where a top router ran clock wires inside the outline, so each one
+# is drawn over the whole outline. The clock pins are marked as clocks, and
+# the block may be mirrored about the x axis (MX).
 write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef.raw
 set tech [ord::get_db_tech]
+set die [[ord::get_db_block] getDieArea]
+set units [$tech getDbUnitsPerMicron]
+set outline [format "RECT  %g %g %g %g ;" [expr {double([$die xMin]) / $units}] \
+  [expr {double([$die yMin]) / $units}] [expr {double([$die xMax]) / $units}] \
+  [expr {double([$die yMax]) / $units}]]
 set stream [open $views_dir/$design.lef.raw r]
 set lines [split [read $stream] "\n"]
 close $stream
@@ -21,7 +31,9 @@ set kept {}
 set obstruction 0
 set keep 1
 set dropped {}
+set pin ""
 foreach line $lines {
+  regexp {^\s*PIN\s+(\S+)\s*$} $line -> pin
   if {[regexp {^\s*OBS\s*$} $line]} {
     set obstruction 1
   } elseif {$obstruction && [regexp {^\s*END\s*$} $line]} {
@@ -32,7 +44,17 @@ foreach line $lines {
     set keep [expr {$layer ne "NULL" && [$layer getType] in {ROUTING CUT}}]
     if {!$keep} {
       lappend dropped $layer_name
+    } else {
+      lappend kept $line "     $outline"
+      continue
     }
+  } elseif {$obstruction && [regexp {^\s*RECT\s} $line]} {
+    continue
+  } elseif {$pin in {clk csr_clk} && [regexp {^\s*USE SIGNAL ;} $line]} {
+    regsub {SIGNAL} $line CLOCK line
+  } elseif {[regexp {^(\s*)SIZE .* ;} $line -> indent]} {
+    lappend kept $line "${indent}SYMMETRY X ;"
+    continue
   }
   if {$keep} {
     lappend kept $line

@@ -76,6 +76,21 @@ if {$view eq "sdc"} {
   set model $::env(MODEL_FILE)
   file mkdir [file dirname $model]
   write_timing_model -library_name ${design}_${mode}_$corners -cell_name $design $model.tmp
+
+  # The writer gives the cells' area without the closing semicolon, which
+  # stricter Liberty readers refuse, so the outline's area is written.
+  set die [[ord::get_db_block] getDieArea]
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set die_area [format %.3f [expr {double([$die dx]) * [$die dy] / $units / $units}]]
+  set stream [open $model.tmp r]
+  set text [read $stream]
+  close $stream
+  if {[regsub {\n(\s*)area : [0-9.]+ *;? *\n} $text "\n\\1area : $die_area ;\n" text] != 1} {
+    error "no cell area found in the model written for $mode $corners"
+  }
+  set stream [open $model.tmp w]
+  puts -nonewline $stream $text
+  close $stream
   file rename -force $model.tmp $model
 } else {
   error "VIEW is sdc or model, not $view"
