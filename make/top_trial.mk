@@ -33,7 +33,9 @@ top-trial:
 	@$(TOP_ENV) BLOCK_VIEW=model sta -no_init -exit -threads 4 scripts/top_trial/timing.tcl > $(TOP_BUILD)/timing_model.log 2>&1; \
 	  status=$$?; grep '^TOP' $(TOP_BUILD)/timing_model.log; exit $$status
 
-# The flat run reads the routed top of top-trial.
+# The flat run reads the routed top of top-trial. It stops at its
+# parasitic annotation check while the top and the block come as two SPEF
+# files, because the second read of a corner replaces the first.
 top-trial-flat:
 	@for file in sre.v sre_SS.spef sre_FF.spef; do \
 	  test -s $(FLAT_VIEWS)/$$file || { echo "top-trial-flat: $(FLAT_VIEWS)/$$file is missing"; exit 1; }; \

@@ -1,3 +1,4 @@
+import re
 import sys
 
 MARGIN_PS = 0.5
@@ -7,8 +8,8 @@ def read_slacks(path):
     slacks = {}
     with open(path) as stream:
         for line in stream:
-            name, group, setup, hold = line.split()
-            slacks[name.strip("{}")] = (group, setup, hold)
+            name, group, setup, hold = [word.strip("{}") for word in re.findall(r"\{[^}]*\}|\S+", line)]
+            slacks[name] = (group, setup, hold)
     return slacks
 
 

@@ -209,7 +209,6 @@ clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_$flavour \
   -buf_list [list BUFx4_ASAP7_75t_$flavour BUFx8_ASAP7_75t_$flavour BUFx12_ASAP7_75t_$flavour] \
   -sink_clustering_enable \
-  -obstruction_aware \
   -dont_use_dummy_load
 repair_clock_nets
 set clock_tree_built 1
@@ -228,7 +227,7 @@ set cells_before [llength [$block getInsts]]
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin 5 -verbose
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
-puts "TOP hold repair added $hold_buffers cells"
+puts "TOP hold repair at placement added $hold_buffers cells"
 repair_timing -setup -setup_margin 10
 detailed_placement
 check_placement -verbose

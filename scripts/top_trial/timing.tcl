@@ -57,7 +57,23 @@ foreach corner {SS FF} {
     read_spef -corner $corner -path u_sre $views_dir/sre_$corner.spef
   }
 }
+# Only the capture registers' unused outputs may be left without parasitics.
+# A second read_spef of a corner replaces the first here, so a flat top read
+# from two SPEF files loses the top's own nets and fails this check.
+sta::redirect_string_begin
 report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+puts $annotation
+set unused_outputs [llength [get_pins capture_*/QN]]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
+    ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  puts "TOP TIMING FAIL: parasitic annotation report not read"
+  exit 1
+}
+if {$unannotated > $unused_outputs || $partial > 0} {
+  puts "TOP TIMING FAIL: $block_view, $unannotated drivers without parasitics (at most $unused_outputs expected), $partial partially annotated"
+  exit 1
+}
 
 # PORT SLACKS
 # Every data pin of the block is timed through, setup at SS and hold at FF.
