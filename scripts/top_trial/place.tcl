@@ -98,13 +98,8 @@ puts "TOP LEF open strips in the abstract's obstructions: $open_strips, blocked 
 # BLOCK PINS ON TRACK
 set off_track {}
 set pin_layers [dict create]
-foreach iterm [$sre getITerms] {
-  set mterm [$iterm getMTerm]
-  if {[$mterm getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set box [$iterm getBBox]
-  set layer [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer]
+foreach pin [block_signal_pins $sre] {
+  lassign $pin iterm mterm box layer
   dict incr pin_layers [$layer getName]
   set grid [$block findTrackGrid $layer]
   set tracks [$grid getGridY]

@@ -70,13 +70,8 @@ write_verilog -remove_cells [list TAPCELL_ASAP7_75t_*] $top_dir/sre_top_routed.v
 set stream [open $top_dir/block_pins.txt w]
 set box [$sre getBBox]
 puts $stream [list outline - - [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-foreach iterm [$sre getITerms] {
-  set mterm [$iterm getMTerm]
-  if {[$mterm getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set box [$iterm getBBox]
-  set layer [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer]
+foreach pin [block_signal_pins $sre] {
+  lassign $pin iterm mterm box layer
   set net [$iterm getNet]
   puts $stream [list [$mterm getName] [expr {$net eq "NULL" ? "-" : [$net getName]}] [$layer getName] \
     [$box xMin] [$box yMin] [$box xMax] [$box yMax]]

@@ -44,3 +44,17 @@ proc set_top_layers {} {
   set_wire_rc -clock -layer M5
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
+
+# Each signal pin of the block as its iterm, mterm, box and layer.
+proc block_signal_pins {sre} {
+  set pins {}
+  foreach iterm [$sre getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set layer [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer]
+    lappend pins [list $iterm $mterm [$iterm getBBox] $layer]
+  }
+  return $pins
+}
