@@ -10,7 +10,7 @@ work=build/checks/bad_inputs
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 openroad_edit=(openroad -exit -no_init -threads 1)
 checks=("$@")
-[ ${#checks[@]} -gt 0 ] || checks=(chain-ends scan reset vt-mix clock-tree floorplan constraints views model-correlation)
+[ ${#checks[@]} -gt 0 ] || checks=(chain-ends scan reset vt-mix clock-tree floorplan constraints views model-correlation top-trial)
 
 mkdir -p "$work" || exit 1
 failures=0
@@ -358,6 +358,31 @@ bad_model_correlation() {
     python3 scripts/model_correlation.py "$views" "$work/correlation_arc" func SS
 }
 
+# TOP TRIAL
+# The routed trial top loses the wiring of the net on s_first, and a wire
+# of the net on s_valid is moved 20 um into the block's outline.
+bad_top_trial() {
+  local top=build/sre_top
+  [ -f "$top/sre_top.def" ] || { not_made top-trial "no routed trial top in $top (make top-trial)"; return; }
+  python3 - "$top/sre_top.def" "$work/sre_top_bad.def" <<'PYTHON'
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+text, cut = re.subn(r"(\n    - s_first \([^\n]*\+ USE SIGNAL)\n      \+ ROUTED[^;]*;", r"\1 ;", text)
+start = text.index("\n    - s_valid (")
+end = text.index(";", start)
+entry = text[start:end]
+moved = re.sub(r"\( (\d+) (\d+) ", lambda m: f"( {int(m.group(1)) + 20000} {m.group(2)} ", entry, count=1)
+if cut != 1 or moved == entry:
+    sys.exit("cannot damage the trial top's DEF")
+open(sys.argv[2], "w").write(text[:start] + moved + text[end:])
+PYTHON
+  [ $? -eq 0 ] || { not_made top-trial "cannot damage the trial top's DEF"; return; }
+  expect_failure top-trial "PIN REACH unreached s_first|PIN REACH over the block: s_valid" \
+    python3 scripts/top_trial/pin_reach.py "$top/block_pins.txt" "$work/sre_top_bad.def"
+}
+
 # SLACK AGAINST THE CLOSED DATABASE
 # Every LVT cell of the final database goes to RVT, the critical paths among
 # them, which is the slow swap that the leakage ECO must refuse. The wires
@@ -407,6 +432,7 @@ for check in "${checks[@]}"; do
     slack) bad_slack ;;
     views) bad_views ;;
     model-correlation) bad_model_correlation ;;
+    top-trial) bad_top_trial ;;
     *) not_made "$check" "no such check" ;;
   esac
 done
