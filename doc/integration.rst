@@ -19,7 +19,8 @@ Core         109.620      219.240      24,033
 
 The origin is the lower-left corner of the die, and the core is inset
 1.08 µm on every side. The block is placed in R0 or MX only, because its
-sample pins follow the capture memories on the west edge.
+sample pins follow the capture memories on the west edge, and the abstract
+allows MX (``SYMMETRY X``).
 
 - West edge, 326 pins, facing the front end, in the order frozen with the
   RTL (interface note, west-edge pin order). ``s_data`` pins lie on M6
@@ -36,9 +37,10 @@ Layers and blockages
 Signals route on M2 to M7 and the clock tree on M4 to M7. The block's grid
 uses M1 and M2 rails, M5 and M6 straps at a 10.8 µm pitch, M7 straps, and M8
 (horizontal) and M9 (vertical) straps 1.6 µm wide at a 10.8 µm pitch. The
-LEF abstract obstructs M1 to M9 over the whole block, because its
+LEF abstract obstructs M1 to M9 over the whole outline, because the block's
 parasitics were extracted alone: the top must not route over it. Signal
-pins are reached from outside the outline on their own layer.
+pins are reached from outside the outline on their own layer, and the
+abstract marks ``clk`` and ``csr_clk`` as clock pins.
 
 Power
 -----
@@ -118,7 +120,7 @@ the netlist and the SPEF are large and stay built by ``make views`` only.
 File                                   Corners    How it is written
 ====================================== ========== ===================================================
 ``sre.gds``                            --         the database's stream
-``sre.lef``                            --         ``write_abstract_lef -bloat_occupied_layers``, metal and cut layers only
+``sre.lef``                            --         ``write_abstract_lef -bloat_occupied_layers``, edited as below
 ``sre.v``                              --         ``write_verilog``, fill and taps left out
 ``sre_SS.spef``, ``_TT``, ``_FF``      SS, TT, FF the database's extraction (the kit has one rule set)
 ``sre_func.sdc``, ``sre_shift.sdc``    --         ``write_sdc`` after the project's SDC of the mode
@@ -127,11 +129,23 @@ File                                   Corners    How it is written
 ``pin_order.txt``                      --         the pin order frozen with the RTL
 ====================================== ========== ===================================================
 
-The abstract obstructs M1 to M9 and their vias over the whole block. The
-writer also obstructs the threshold implant layers (LVTN to SLVTP), which we
-take out: the top's placer keeps its cells off the block by the outline and
-its router reads only metal and cut layers, so no tool of the top reads
-them. Implant spacing across the block's edge is a matter of the merged GDS.
+The abstract writer's output is edited in three ways:
+
+- Its metal obstructions stop 1.057 µm short of the south and north edges,
+  where a trial top (below) routed two clock wires inside the outline, so
+  each obstruction is drawn over the whole outline.
+- It also obstructs the threshold implant layers (LVTN to SLVTP), which we
+  take out: the top's placer keeps its cells off the block by the outline
+  and its router reads only metal and cut layers, so no tool of the top
+  reads them. Implant spacing across the block's edge is a matter of the
+  merged GDS.
+- It gives every pin the use SIGNAL and no symmetry. The clock pins get
+  CLOCK and the macro ``SYMMETRY X``.
+
+The model writer gives the cell's area as that of its standard cells and
+without the closing semicolon, which OpenSTA reads and stricter Liberty
+readers refuse. The models give the outline's area (24,748.092 µm²).
+``make check-views`` checks each of these edits.
 
 Timing models
 -------------
@@ -171,6 +185,10 @@ What the model gives up against flat timing:
   8 ps), and the top adds its own on top of it.
 - The insertion on each clock pin spans the earliest to the latest register
   or memory, not the mean to which the budgets count.
+- The models carry no design-rule limits (``max_transition``,
+  ``max_capacitance``) and no supply pins, so a top's repair does not see
+  the block's own limits at its pins, and power analysis at the top does not
+  count the block from them.
 
 ``make check-model-correlation`` times the delivered netlist, SPEF and SDC
 flat and reads the delivered models in a wrapper, for every port in both
@@ -213,5 +231,45 @@ scan out             late clock-to-output      192        1.0        1.0
 Every arc sits 1.0 ps on the safe side, the writer's margin, because the
 delivered netlist times as the database does.
 
-No top-level flat timing, DRC or LVS of the block inside a top has been run,
-and the abstract has not been placed in a top.
+Trial top
+---------
+
+``make top-trial`` reads the committed views as a top would. A generated
+top of 180.90 × 255.96 µm holds the block in R0 at (34.56, 17.28), whose
+corner lies on the M4 and M6 tracks, a register on each of its 401 data
+pins and one behind each reset pin. The top is placed, gets its own clock
+tree, is routed to the abstract's pins and is timed with the late and early
+functional models at SS and FF, with both clocks at the block's periods. In
+run R15:
+
+- The LEF reads without a message, and each of the 438 signal pins lies on
+  its layer's track. Every pin is reached by a wire on its own layer, no
+  wire runs inside the outline, and detailed routing ends with 0 markers.
+- ``clk`` enters on the east edge, while 327 of the clk domain's data pins
+  lie on the west edge. The top's clock must therefore come round the
+  block's end to the west registers, which the tree builder's estimate does
+  not see. On extracted parasitics at FF the top's clock reached the
+  block's clk pin at 31.2 ps and the worst west capture register at
+  273.8 ps, and the result bus missed hold by 16.0 ps. Hold repair on extracted parasitics added 43 cells,
+  and the top then closed with the slacks below.
+- An earlier version of the trial, which read the abstract of release 1.1
+  without blocking anything itself, routed two clock nets along the south
+  edge inside the outline, where that abstract left a 1.057 µm strip open.
+  The abstract now obstructs the whole outline.
+
+============================ ================ ================
+Block pins                   Setup at SS (ps) Hold at FF (ps)
+============================ ================ ================
+clk inputs                   +262.0           +114.8
+clk outputs                  +452.5           +8.4
+csr_clk inputs               +3,566.5         +61.3
+csr_clk outputs              +3,755.0         +13.3
+reset pins                   +365.6           --
+============================ ================ ================
+
+The trial leaves out shift mode, the TT corner, a top grid joined to the
+block's M9 pins, and the DRC and LVS of a merged GDS. Flat timing of the top
+(the block's netlist and SPEF under the top) was tried and gave no result:
+the OpenSTA installed here keeps one SPEF for each corner, so reading the
+block's parasitics drops the top's own and the other way round, and the
+script stops at its annotation check. A merged SPEF would be needed.

@@ -36,8 +36,16 @@ The RTL is frozen at commit 12ec628 (specification, RTL freeze).
 - **Hand-off margins met.** Hold is +11.6 ps at FF (at least 10 ps asked),
   and the clk port registers lie within 32.8 ps of the mean (44.4 ps
   bound).
-- **Release 1.1** at commit d81dbc6: `signoff run --release` passed on both
-  configurations (section below). Release 1.0 stays at 8558a5a.
+- **Release 1.1** at commit 4258625: `signoff run --release` passed on both
+  configurations on R14's build folder (section below). Release 1.0 stays
+  at 8558a5a.
+- **Since release 1.1** the abstract obstructs the whole outline, marks the
+  clock pins and allows MX, and the models give the outline's area in
+  well-formed Liberty, after a trial top (`make top-trial`) routed clock
+  wires inside the old abstract's outline. R15 rebuilt the views on a copy
+  of R14's build folder, where no stage before the views reran, and ended
+  **SIGNOFF PASS** on both configurations with `rebuilt` matching the new
+  views (`runs/r15_views_top_trial.rst`). These commits are not a release.
 
 | Target | Limit | Closed (R14) | After the leakage ECO (R14) |
 | --- | --- | --- | --- |
@@ -62,26 +70,28 @@ The RTL is frozen at commit 12ec628 (specification, RTL freeze).
 | Timing models against flat timing | none optimistic by more than 0.5 ps (own check) | -- | 10,236 arcs, each 1.0 ps pessimistic |
 
 All figures are from run R14 (`runs/r14_clean_release.rst`), a clean
-`make signoff` at commit ae66ef7. Paths through the memories and their power are estimates, because
+`make signoff` at commit ae66ef7. R15 repeated each of them on R14's
+databases at commit e4f8c9a. Paths through the memories and their power are estimates, because
 their views are typical only. The own checks (scan shift through all 16
 chains, the four-state reset simulation, floorplan and pin order, Vt mix,
 clock tree, the slack comparison of the ECO and the model correlation)
 passed, and each is seen to fail on a bad input (`make check-bad-inputs`,
-`runs/r06_own_checks.rst`, `runs/r13_release_1_1.rst`).
+`runs/r06_own_checks.rst`, `runs/r13_release_1_1.rst`,
+`runs/r15_views_top_trial.rst`).
 
 ## Release 1.1
 
-Release 1.1 is commit d81dbc6: the frozen RTL of 12ec628, the flow of 21b4db7
-(whose stages equal those of 21e06d0), the databases of run R13 and their
-views. It corrects three things in the
-hand-off of release 1.0:
+Release 1.1 is commit 4258625: the frozen RTL of 12ec628, the flow of
+21b4db7, the databases of run R14 (equal to those of R13) and their views.
+It corrects three things in the hand-off of release 1.0:
 
 - The timing models carry the block's own sign-off timing, with its derates
   and uncertainty, as a late and an early model for each mode at SS, TT and
   FF (`doc/integration.rst`, timing models). `make
   check-model-correlation`, run by `make signoff`, times the delivered
-  netlist, SPEF and SDC flat against them: in R13 no arc of 10,236 is
-  optimistic, and on the release 1.0 models every arc is, by up to 134 ps.
+  netlist, SPEF and SDC flat against them: in R13 and R14 no arc of 10,236
+  is optimistic, and on the release 1.0 models every arc is, by up to
+  134 ps.
 - The ECO stage routes in one attempt. The clock tree's non-default-rule
   nets are routed again with the changed nets, which removes the spacing
   markers that made the router stop on DRT-1231 (`runs/r13_release_1_1.rst`).
@@ -89,14 +99,14 @@ hand-off of release 1.0:
   and compared with the views just built by sign-off's `rebuilt` check. The
   abstract no longer obstructs the implant layers.
 
-At that commit, on R13's build folder, `signoff run --release` ended:
+At that commit, on R14's build folder, `signoff run --release` ended:
 
     SIGNOFF PASS sre: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS sre_leak: 31 passed; not applicable: antenna, levels, faults
 
 with `rebuilt` matching the committed views (16 of 16) and the `record`
-check matching `runs/signoff.csv` (18 of 18 in each). Later commits change
-only records and documents.
+check matching `runs/signoff.csv` (18 of 18 in each). The same command at
+d81dbc6 on R13's build folder had ended the same way.
 
 ## Release 1.0
 
@@ -146,6 +156,12 @@ views (`views`, into `build/views/`, read back by `check-views` and compared
 with flat timing by `check-model-correlation`). `make update-views` copies
 the small text views into `views/`, where sign-off's `rebuilt` check
 compares them.
+`make top-trial` reads the committed views (or those in `TOP_VIEWS`) into a
+generated top with a register on every data pin of one `sre`, places, clocks
+and routes it to the abstract's pins, and times it with the late and early
+models. It fails on a LEF pin off its track, an unreached pin, a wire inside
+the outline, a router marker or negative slack at the block's pins. It is
+not part of `make signoff`.
 `SIGNOFF_ARGS=--record` records the sign-off figures in `runs/signoff.csv`.
 A stage reruns when the content of any file that its script reads changes
 (`scripts/stage_inputs.py`). R14's `make signoff` took 1 h 59 min on eight
@@ -177,7 +193,17 @@ bench cases from the reference model.
   tree.
 - `make check-bad-inputs` needs the views in `build/views`, the writer's
   nominal model and the last correlation's arcs for its views and model
-  correlation cases.
+  correlation cases, and the routed trial top of `make top-trial`.
+- The trial top (`make top-trial`, R15) times the block only through its
+  models. Flat timing of a top with the block's netlist and SPEF gave no
+  result, because the installed OpenSTA keeps one SPEF for each corner. The
+  trial leaves out shift mode, a grid joined to the block's M9 pins and the
+  merged GDS's DRC and LVS.
+- `clk` enters on the east edge and the clk domain's data pins lie on the
+  west, so a top's clock comes round the block's end. In the trial top the
+  result bus then missed hold by 16.0 ps at FF until 43 hold cells were
+  added (`doc/integration.rst`, trial top).
+- The models carry no design-rule limits and no supply pins.
 - The timing models equal flat timing, plus 1 ps, only at the SDC's driver
   and load; away from it their slopes are nominal. The model correlation
   check uses the same timing procedure as the model writer, so it shows that
