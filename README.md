@@ -141,8 +141,8 @@ through `signoff run signoff/sre.toml --only lock,design,bench,coverage,mutants`
 proves the placed netlist against the RTL (`size`, `equiv`, `rtl`), and runs
 `signoff run --early` on the globally placed database, and it tries the
 chain-end moves on every scan chain of the placed database
-(`make check-chain-end-moves`). `.ci/run` passed at commit ae66ef7 in a
-clean clone with an empty `HOME` in 14 minutes.
+(`make check-chain-end-moves`). `.ci/run` passed in a clean clone with an
+empty `HOME` at commit ae66ef7 in 14 minutes and at 27a236e in 12.
 
 `make signoff` builds the design from the checkout to GDS (stages `synth`,
 `floorplan`, `gplace`, `place`, `cts`, `grt`, `route`, `eco`, `final`, each
