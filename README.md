@@ -177,8 +177,8 @@ bench cases from the reference model.
   inside the bound and the worst port register is a capture register, so
   the aim was kept as built (`runs/r12_closure.rst`).
 - The capture branch is clocked late: its registers set the worst port
-  register (33.4 ps after the mean at SS), and its gate and tree levels are
-  the cause; the hand-off margin is met by 1.0 ps.
+  register (32.8 ps after the mean at SS in R14), and its gate and tree
+  levels are the cause; the hand-off margin is met by 1.6 ps.
 - `signoff/sre_leak.toml` names no extra bench, so the ECO's run counts
   mutants by the own bench alone (90%, 90%), as a release does.
 - The engines placed one north and three south of the lag unit, where the
@@ -223,3 +223,11 @@ Closed in release 1.1, by runs R13 and R14:
   in one attempt, and the retry is removed.
 - The timing models carried nominal arcs, without the block's derates and
   uncertainty. The models of R13 and R14 pass the model correlation check.
+
+Closed since release 1.1, by run R15:
+
+- The abstract's obstructions left a 1.057 µm strip open along the south
+  and north edges, where a trial top routed clock wires inside the outline,
+  its clock pins were signals and it allowed no mirroring. The models gave
+  the standard cells' area without its semicolon. `make check-views` now
+  checks each of these.
