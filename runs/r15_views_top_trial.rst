@@ -133,7 +133,11 @@ Not done
   SPEF read with ``read_spef -path u_sre``, the installed OpenSTA kept only
   the SPEF read last for each corner (230 top drivers unannotated in one
   order, 68,833 block drivers in the other), so the flat slacks are not a
-  comparison and the script stops at its annotation check.
+  comparison and the script stops at its annotation check. Reading both
+  files under one ``-name`` is no way round it: a named read leaves the
+  corners without parasitics (the routed top's FF hold at ``res_ready`` then
+  reads 24.1 ps, as with no SPEF at all, against 138.6 ps with the plain
+  read), and the annotation report of the named set does not show it.
 - Shift mode, the TT corner, a top grid joined to the block's M9 pins, and
   the DRC and LVS of a merged GDS.
 - The models still carry no design-rule limits and no supply pins.
