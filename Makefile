@@ -1,5 +1,17 @@
 DESIGN := sre
-BUILD := build/$(DESIGN)
+
+# SPEED GRADE
+# GRADE names the speed grade: sre (1.125 GHz) or sre_1g25 (1.25 GHz). It is
+# the one setting that selects the grade: the build folder, the sign-off
+# configurations, and through SRE_GRADE the period and budgets of the SDCs
+# (constraints/sre_grade.tcl) and the grade's flow settings (flow/sre/setup.tcl).
+GRADES := sre sre_1g25
+GRADE ?= sre
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE must be one of: $(GRADES))
+endif
+export SRE_GRADE := $(GRADE)
+BUILD := build/$(GRADE)
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 export FLOW_HOME ?= /opt/orfs/flow
@@ -145,12 +157,13 @@ check-vt-mix:
 	DB=$(DB) openroad -exit -no_init scripts/check_vt_mix.tcl
 
 # Insertion delay at the registers is held to half the period and skew to a
-# tenth of it, at each corner. CTS_SPEF may name the database's extracted
-# parasitics, else they are estimated from placement.
+# tenth of it, at each corner, from the grade's period (the check reads it
+# from the SDC when the limits are not given). CTS_SPEF may name the
+# database's extracted parasitics, else they are estimated from placement.
 CTS_DB ?= $(BUILD)/4_cts.odb
 CTS_SPEF ?=
-LATENCY_LIMIT_PS ?= 444
-SKEW_LIMIT_PS ?= 89
+LATENCY_LIMIT_PS ?=
+SKEW_LIMIT_PS ?=
 
 check-clock-tree:
 	DB=$(CTS_DB) SPEF=$(CTS_SPEF) LATENCY_LIMIT_PS=$(LATENCY_LIMIT_PS) SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) \
@@ -195,7 +208,7 @@ SIGNOFF_ARGS ?=
 
 signoff: $(BUILD)/6_final.odb
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN) || status=1; \
+	signoff run signoff/$(GRADE).toml $(SIGNOFF_ARGS) --out build/signoff/$(GRADE) || status=1; \
 	$(MAKE) --no-print-directory check-scan DB=$(BUILD)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-reset || status=1; \
 	$(MAKE) --no-print-directory check-floorplan DB=$(BUILD)/6_final.odb || status=1; \

@@ -1,5 +1,8 @@
+# SPEED GRADE
+source constraints/sre_grade.tcl
+
 # CLOCKS
-create_clock -name clk -period 888.8 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name csr_clk -period 4000 [get_ports csr_clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -28,9 +31,9 @@ source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk]
 set core_inputs [get_ports {s_valid s_first s_data[*] res_ready}]
 set core_outputs [get_ports {s_ready res_valid res_last res_data[*]}]
-set_input_delay {*}$core_edge -max 400 $core_inputs
+set_input_delay {*}$core_edge -max $sample_in_budget $core_inputs
 set_input_delay {*}$core_edge -min 0 $core_inputs
-set_output_delay {*}$core_edge -max 355 $core_outputs
+set_output_delay {*}$core_edge -max $result_out_budget $core_outputs
 set_output_delay {*}$core_edge -min 0 $core_outputs
 
 # REGISTER PORT
@@ -47,9 +50,9 @@ set_output_delay {*}$csr_edge -min 0 $csr_outputs
 # function here, so they get the budgets of their domain's own ports.
 set core_scan_inputs [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set core_scan_outputs [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
-set_input_delay {*}$core_edge -max 400 $core_scan_inputs
+set_input_delay {*}$core_edge -max $sample_in_budget $core_scan_inputs
 set_input_delay {*}$core_edge -min 0 $core_scan_inputs
-set_output_delay {*}$core_edge -max 355 $core_scan_outputs
+set_output_delay {*}$core_edge -max $result_out_budget $core_scan_outputs
 set_output_delay {*}$core_edge -min 0 $core_scan_outputs
 set_input_delay {*}$csr_edge -max 1600 [get_ports {scan_in[0]}]
 set_input_delay {*}$csr_edge -min 0 [get_ports {scan_in[0]}]
@@ -63,7 +66,7 @@ set_output_delay {*}$csr_edge -min 0 [get_ports {scan_out[0]}]
 # budget, with no hold check.
 set_input_delay {*}$core_edge 0 [get_ports rst_n]
 set_input_delay {*}$csr_edge 0 [get_ports csr_rst_n]
-set_max_delay 888.8 -ignore_clock_latency -from [get_ports {rst_n csr_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n csr_rst_n}]
 set_false_path -hold -from [get_ports {rst_n csr_rst_n}]
 
 # CLOCK CROSSINGS
@@ -72,7 +75,7 @@ set_false_path -hold -from [get_ports {rst_n csr_rst_n}]
 # stable by those handshakes. Each is bounded by one core period, without clock
 # latency, so the word settles well before the handshake that qualifies it,
 # and has no hold check.
-set_max_delay 888.8 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks csr_clk]
-set_max_delay 888.8 -ignore_clock_latency -from [get_clocks csr_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks csr_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks csr_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks csr_clk]
 set_false_path -hold -from [get_clocks csr_clk] -to [get_clocks clk]

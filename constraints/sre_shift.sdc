@@ -1,3 +1,7 @@
+# SPEED GRADE
+# The crossings keep the core period of the grade.
+source constraints/sre_grade.tcl
+
 # CLOCKS
 # Both clock pins carry the tester's 100 MHz clock.
 create_clock -name clk -period 10000 [get_ports clk]
@@ -47,7 +51,7 @@ set_output_delay {*}$csr_edge -min 0 $csr_outputs
 # No chain mixes the domains, so a path between clk and csr_clk is a
 # functional crossing, which shift never captures. It keeps the functional
 # bound of one core period, without clock latency, and has no hold check.
-set_max_delay 888.8 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks csr_clk]
-set_max_delay 888.8 -ignore_clock_latency -from [get_clocks csr_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks csr_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks csr_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks csr_clk]
 set_false_path -hold -from [get_clocks csr_clk] -to [get_clocks clk]

@@ -1,4 +1,4 @@
-LEAK_BUILD := build/$(DESIGN)_leak
+LEAK_BUILD := build/$(GRADE)_leak
 
 .PHONY: leak-eco signoff-leak compare-slack
 
@@ -37,7 +37,7 @@ compare-slack:
 # Every check runs, and the target fails if any of them failed.
 signoff-leak: $(LEAK_BUILD)/7_leak.odb
 	@status=0; \
-	signoff run signoff/$(DESIGN)_leak.toml $(SIGNOFF_ARGS) -D closed=$(BUILD) -D leak=$(LEAK_BUILD) --out build/signoff/$(DESIGN)_leak || status=1; \
+	signoff run signoff/$(GRADE)_leak.toml $(SIGNOFF_ARGS) -D closed=$(BUILD) -D leak=$(LEAK_BUILD) --out build/signoff/$(GRADE)_leak || status=1; \
 	LEAKAGE_ECO=1 $(MAKE) --no-print-directory check-vt-mix DB=$(LEAK_BUILD)/7_leak.odb || status=1; \
 	$(MAKE) --no-print-directory check-floorplan DB=$(LEAK_BUILD)/7_leak.odb || status=1; \
 	$(MAKE) --no-print-directory compare-slack || status=1; \

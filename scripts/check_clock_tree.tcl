@@ -38,8 +38,22 @@ proc pin_latencies {pin clock_name edge_time} {
 if {![info exists ::env(DB)] || ![file exists $::env(DB)]} {
   finish FAIL "no database (set DB to an existing .odb)"
 }
+# LIMITS
+# Insertion is held to half the core period and skew to a tenth of it, in
+# whole ps, from the period of the grade that SRE_GRADE names
+# (constraints/sre_grade.tcl): 444 and 89 ps at 888.8 ps, 400 and 80 ps at
+# 800 ps. LATENCY_LIMIT_PS and SKEW_LIMIT_PS, when set, replace them.
+if {[catch {source constraints/sre_grade.tcl} message]} {
+  finish FAIL "no speed grade: $message"
+}
+foreach {name share} {LATENCY_LIMIT_PS 0.5 SKEW_LIMIT_PS 0.1} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    set ::env($name) [expr {round($core_period * $share)}]
+  }
+}
 set latency_limit [required_number LATENCY_LIMIT_PS]
 set skew_limit [required_number SKEW_LIMIT_PS]
+puts "CLOCK TREE limits for grade $sre_grade (period $core_period ps): latency $latency_limit ps, skew $skew_limit ps"
 # IDEAL_CLOCKS=1 leaves the clocks ideal, for a database from before the tree.
 set ideal [expr {[info exists ::env(IDEAL_CLOCKS)] && $::env(IDEAL_CLOCKS) eq "1"}]
 set spef ""

@@ -1,6 +1,10 @@
 # DESIGN
+# The speed grade (constraints/sre_grade.tcl, from make's GRADE) names the
+# build folder; every setting made for a grade other than sre is made in the
+# grade's section at the end of this file.
+source constraints/sre_grade.tcl
 set design sre
-set build_dir build/sre
+set build_dir build/$sre_grade
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set threads 8
 
@@ -76,3 +80,10 @@ set clock_layers M4-M7
 set layer_adjustments {M2 0.5 M3 0.4 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 set route_setup_margin_ps 10
 set route_entry_wns_ps 30
+
+# 1.25 GHZ GRADE
+# The grade runs beside the 1.125 GHz grade, so it takes 6 threads and the
+# two stay within the 15 cores.
+if {$sre_grade eq "sre_1g25"} {
+  set threads 6
+}
