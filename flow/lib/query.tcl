@@ -87,3 +87,25 @@ proc feeds_write_pin {port macros {levels 5}} {
   }
   return ""
 }
+
+# Input pins that a net reaches through buffers and inverters
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {![$master isBlock] && [regexp {^(BUF|INV)} [$master getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend loads {*}[net_loads [$output getNet]]
+        }
+      }
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}

@@ -144,3 +144,37 @@ foreach net [$block getNets] {
   set sizes [split_clock_leaf $net $leaf_span_um span]
   puts [format "CLOCK split %s (%d sinks over %.1f um) into groups of %s" [$net getName] $count $span [join $sizes ", "]]
 }
+
+# EARLY REGISTERS
+# A register named in early_clock_registers is taken off its leaf and hung on
+# the net that drives the leaf's buffer, one buffer earlier than the registers
+# it launches into. This is set only where a launch from the ungated register
+# branch met captures on a gated branch clocked earlier (at 800 ps,
+# power_select launched at 337 ps at SS against captures at 264 ps).
+if {[info exists early_clock_registers]} {
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set name [$inst getName]
+    set early 0
+    foreach pattern $early_clock_registers {
+      if {[string match $pattern $name]} {
+        set early 1
+      }
+    }
+    if {!$early} {
+      continue
+    }
+    set pin [$inst findITerm CLK]
+    set leaf [$pin getNet]
+    set driver [net_driver $leaf]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      error "$name has no buffered leaf to leave"
+    }
+    set branch [[$driver findITerm A] getNet]
+    $pin disconnect
+    $pin connect $branch
+    puts "CLOCK $name moved from [$leaf getName] to [$branch getName]"
+  }
+}

@@ -86,4 +86,10 @@ set route_entry_wns_ps 30
 # two stay within the 15 cores.
 if {$sre_grade eq "sre_1g25"} {
   set threads 6
+
+  # PLACEMENT
+  set centroid_registers {g_power*.u_power.select*}
+
+  # CLOCK TREE
+  set early_clock_registers {g_power*.u_power.select*}
 }
