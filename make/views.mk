@@ -21,7 +21,7 @@ VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef .v) \
   $(foreach model,$(VIEW_MODELS),$(VIEWS_DIR)/$(DESIGN)_$(model)_late.lib $(VIEWS_DIR)/$(DESIGN)_$(model)_early.lib) \
   $(VIEWS_DIR)/pin_order.txt
 
-.PHONY: views check-views check-model-correlation
+.PHONY: views check-views check-pins check-model-correlation
 
 # SOURCE DATABASE
 # The SPEF and GDS are written with the database. Without this rule a
@@ -102,6 +102,13 @@ check-views:
 	    openroad -exit -no_init -threads 1 scripts/check_views.tcl || status=1; \
 	done; \
 	exit $$status
+
+# PINS AGAINST THE 1.125 GHZ GRADE
+# Either grade must drop into the same top, so every built abstract keeps the
+# committed abstract's pins, outline and pin order exactly.
+check-pins:
+	python3 scripts/compare_pins.py views/$(DESIGN).lef views/pin_order.txt \
+	  $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/pin_order.txt
 
 # MODEL CORRELATION
 # The delivered netlist, SPEF and SDC are timed flat and the delivered models

@@ -10,7 +10,7 @@ work=build/checks/bad_inputs
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 openroad_edit=(openroad -exit -no_init -threads 1)
 checks=("$@")
-[ ${#checks[@]} -gt 0 ] || checks=(chain-ends scan reset vt-mix clock-tree floorplan constraints views model-correlation top-trial)
+[ ${#checks[@]} -gt 0 ] || checks=(chain-ends scan reset vt-mix clock-tree floorplan constraints views model-correlation top-trial pins)
 
 mkdir -p "$work" || exit 1
 failures=0
@@ -420,6 +420,54 @@ EOF
   fi
 }
 
+# PINS AGAINST THE 1.125 GHZ GRADE
+# Each case is a copy of the committed abstract and pin order with one fault:
+# s_valid moved north by one manufacturing grid step (1 nm), res_last renamed
+# res_end, s_valid and s_first swapped in the pin order, the LEF cut off
+# halfway, and the LEF without any pin.
+pin_copy() {
+  rm -rf "$work/pins_$1"
+  mkdir -p "$work/pins_$1"
+  cp views/sre.lef views/pin_order.txt "$work/pins_$1/"
+}
+
+bad_pins() {
+  local name
+  for name in moved renamed swapped truncated empty; do
+    pin_copy $name || { not_made pins-$name "cannot copy the committed views"; return; }
+  done
+
+  sed -i '/^  PIN s_valid$/,/^  END s_valid$/ s/^\( *RECT  0 \)94\.128 0\.5 94\.152 ;$/\194.129 0.5 94.153 ;/' \
+    "$work/pins_moved/sre.lef"
+  if cmp -s views/sre.lef "$work/pins_moved/sre.lef"; then
+    not_made pins-moved "s_valid is not at 94.128 on the west edge"
+  else
+    expect_failure pins-moved "pin s_valid: moved by \(0, 0\.001\) um" \
+      make --no-print-directory check-pins VIEWS_DIR="$work/pins_moved"
+  fi
+
+  sed -i 's/^  PIN res_last$/  PIN res_end/; s/^  END res_last$/  END res_end/' "$work/pins_renamed/sre.lef"
+  if grep -q "PIN res_last" "$work/pins_renamed/sre.lef" || ! grep -q "END res_end" "$work/pins_renamed/sre.lef"; then
+    not_made pins-renamed "cannot rename res_last in the LEF"
+  else
+    expect_failure pins-renamed "pin res_last: renamed to res_end" \
+      make --no-print-directory check-pins VIEWS_DIR="$work/pins_renamed"
+  fi
+
+  awk '$0 == "s_valid" { print "s_first"; next } $0 == "s_first" { print "s_valid"; next } { print }' \
+    views/pin_order.txt > "$work/pins_swapped/pin_order.txt"
+  expect_failure pins-swapped "pin order west: place [0-9]+ holds s_first, reference s_valid" \
+    make --no-print-directory check-pins VIEWS_DIR="$work/pins_swapped"
+
+  head -c $(($(stat -c %s views/sre.lef) / 2)) views/sre.lef > "$work/pins_truncated/sre.lef"
+  expect_failure pins-truncated "PIN COMPARE FAIL: cannot read \S*pins_truncated/sre.lef" \
+    make --no-print-directory check-pins VIEWS_DIR="$work/pins_truncated"
+
+  awk '/^  PIN / { skip = 1 } /^  OBS$/ { skip = 0 } !skip { print }' views/sre.lef > "$work/pins_empty/sre.lef"
+  expect_failure pins-empty "MACRO sre has no pins" \
+    make --no-print-directory check-pins VIEWS_DIR="$work/pins_empty"
+}
+
 for check in "${checks[@]}"; do
   case $check in
     chain-ends) bad_chain_ends ;;
@@ -433,6 +481,7 @@ for check in "${checks[@]}"; do
     views) bad_views ;;
     model-correlation) bad_model_correlation ;;
     top-trial) bad_top_trial ;;
+    pins) bad_pins ;;
     *) not_made "$check" "no such check" ;;
   esac
 done
