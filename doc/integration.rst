@@ -147,6 +147,17 @@ without the closing semicolon, which OpenSTA reads and stricter Liberty
 readers refuse. The models give the outline's area (24,748.092 µm²).
 ``make check-views`` checks each of these edits.
 
+The 1.25 GHz grade (``GRADE=sre_1g25``) is built from the same RTL and
+outline and must replace the 1.125 GHz grade in a top without any change
+there. ``make check-pins`` compares the built ``sre.lef`` and
+``pin_order.txt`` with those committed under ``views/``. It compares the
+macro's name, SIZE and ORIGIN, and for every pin its name, direction, use
+and the layer and coordinates of every shape, exactly in database units,
+and the pin order edge by edge. Obstructions, symmetry and antenna data are
+not compared. A file that cannot be read or has no pins fails the check.
+The release 1.1 abstract fails it, because it gives ``clk`` and ``csr_clk``
+the use SIGNAL.
+
 Timing models
 -------------
 
