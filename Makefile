@@ -12,6 +12,7 @@ $(error GRADE must be one of: $(GRADES))
 endif
 export SRE_GRADE := $(GRADE)
 BUILD := build/$(GRADE)
+CHECKS := build/checks/$(GRADE)
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 export FLOW_HOME ?= /opt/orfs/flow
@@ -23,7 +24,7 @@ SDC := constraints/sre_func.sdc constraints/sre_shift.sdc
 SETUP := flow/sre/setup.tcl flow/lib/kit.tcl
 OPENROAD_LIB := $(SETUP) flow/lib/openroad.tcl
 
-.PHONY: all synth floorplan gplace place cts grt route eco final signoff \
+.PHONY: all synth floorplan gplace place cts grt route eco final signoff signoff-grade $(addprefix signoff-,$(GRADES)) ci-grade $(addprefix ci-,$(GRADES)) \
   check-scan check-reset check-vt-mix check-clock-tree ci ci-flow check-constraints check-floorplan early clean FORCE
 all: place
 
@@ -148,10 +149,10 @@ check-floorplan:
 	DB=$(DB) openroad -exit -no_init scripts/check_floorplan.tcl
 
 check-scan:
-	scripts/scan_shift/run.sh $(DB) $(BUILD)/reports/scan_chains.txt
+	WORK=$(CHECKS)/scan_shift scripts/scan_shift/run.sh $(DB) $(BUILD)/reports/scan_chains.txt
 
 check-reset:
-	RTL_ROOT=. scripts/reset_sim/run.sh
+	WORK=$(CHECKS)/reset_sim RTL_ROOT=. scripts/reset_sim/run.sh
 
 check-vt-mix:
 	DB=$(DB) openroad -exit -no_init scripts/check_vt_mix.tcl
@@ -185,16 +186,22 @@ ci-flow: $(BUILD)/3_1_gplace.odb
 	$(MAKE) --no-print-directory check-constraints check-floorplan DB=$(BUILD)/3_1_gplace.odb
 
 # CONTINUOUS INTEGRATION
-# The flow runs through global placement, and sign-off's early checks judge
+# Each grade runs through global placement, and sign-off's early checks judge
 # that database. The placed netlist is proved against the RTL. At global
 # placement the tie net that the RTL's scan_out[0] drove still has the port's
 # name, and the written netlist confuses the two; placement's tie repair
-# renames it.
-ci: ci-flow $(BUILD)/3_place.odb
+# renames it. The two grades run side by side.
+ci:
+	$(MAKE) --no-print-directory -j 2 --output-sync=recurse $(addprefix ci-,$(GRADES))
+
+$(addprefix ci-,$(GRADES)): ci-%:
+	$(MAKE) --no-print-directory GRADE=$* ci-grade
+
+ci-grade: ci-flow $(BUILD)/3_place.odb
 	$(MAKE) --no-print-directory check-chain-end-moves DB=$(BUILD)/3_place.odb
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
-	signoff run signoff/$(DESIGN).toml -D layout=3_place --only size,equiv,rtl -j 8 --out build/signoff/ci-netlist
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_1_gplace.odb --out build/signoff/ci-early
+	signoff run signoff/$(GRADE).toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-$(GRADE)
+	signoff run signoff/$(GRADE).toml -D layout=3_place --only size,equiv,rtl -j 8 --out build/signoff/ci-netlist-$(GRADE)
+	signoff run signoff/$(GRADE).toml --early $(BUILD)/3_1_gplace.odb --out build/signoff/ci-early-$(GRADE)
 
 # SIGN-OFF
 # A clean checkout is built to GDS, the sign-off command judges it, and the
@@ -206,7 +213,13 @@ ci: ci-flow $(BUILD)/3_place.odb
 # later runs of the same design must then match.
 SIGNOFF_ARGS ?=
 
-signoff: $(BUILD)/6_final.odb
+signoff:
+	$(MAKE) --no-print-directory -j 2 --output-sync=line $(addprefix signoff-,$(GRADES))
+
+$(addprefix signoff-,$(GRADES)): signoff-%:
+	$(MAKE) --no-print-directory GRADE=$* signoff-grade
+
+signoff-grade: $(BUILD)/6_final.odb
 	@status=0; \
 	signoff run signoff/$(GRADE).toml $(SIGNOFF_ARGS) --out build/signoff/$(GRADE) || status=1; \
 	$(MAKE) --no-print-directory check-scan DB=$(BUILD)/6_final.odb || status=1; \
@@ -223,11 +236,7 @@ signoff: $(BUILD)/6_final.odb
 -include make/*.mk
 
 early: $(BUILD)/3_place.odb
-	@if [ -f signoff/$(DESIGN).toml ]; then \
-	  signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.odb; \
-	else \
-	  echo "early: signoff/$(DESIGN).toml does not exist yet, skipped"; \
-	fi
+	signoff run signoff/$(GRADE).toml --early $(BUILD)/3_place.odb --out build/signoff/early-$(GRADE)
 
 clean:
 	rm -rf $(BUILD)

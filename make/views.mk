@@ -1,10 +1,19 @@
 # HAND-OFF VIEWS
 # The views are written from the leakage ECO's database. VIEWS_DB may name
 # another closed database, whose SPEF and GDS lie beside it under its name.
-VIEWS_DB ?= build/$(DESIGN)_leak/7_leak.odb
+VIEWS_DB ?= build/$(GRADE)_leak/7_leak.odb
 VIEWS_SPEF ?= $(VIEWS_DB:.odb=.spef)
 VIEWS_GDS ?= $(VIEWS_DB:.odb=.gds)
+# Each grade has its views folder and its committed views: build/views and
+# views/ for the 1.125 GHz grade, build/views_GRADE and views/GRADE/ for any
+# other.
+ifeq ($(GRADE),sre)
 VIEWS_DIR ?= build/views
+COMMITTED_DIR := views
+else
+VIEWS_DIR ?= build/views_$(GRADE)
+COMMITTED_DIR := views/$(GRADE)
+endif
 VIEW_MODES := func shift
 VIEW_CORNERS := SS TT FF
 # Views sessions are light and run side by side, so each takes two threads.
@@ -13,7 +22,7 @@ VIEW_ENV = VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_DIR=$(VIEWS_DIR)
 
 VIEW_MODELS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
 MODEL_DIR := $(BUILD)/views_models
-CORRELATION_DIR ?= build/checks/model_correlation
+CORRELATION_DIR ?= $(CHECKS)/model_correlation
 
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef .v) \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef) \
@@ -92,6 +101,7 @@ $(VIEWS_DIR)/$(DESIGN)_%_late.lib $(VIEWS_DIR)/$(DESIGN)_%_early.lib: $(MODEL_DI
 views: $(VIEW_FILES)
 	@status=0; \
 	$(MAKE) --no-print-directory check-views || status=1; \
+	$(MAKE) --no-print-directory check-pins || status=1; \
 	$(MAKE) --no-print-directory check-model-correlation || status=1; \
 	exit $$status
 
@@ -139,5 +149,5 @@ COMMITTED_VIEWS := $(DESIGN).lef $(foreach mode,$(VIEW_MODES),$(DESIGN)_$(mode).
 
 .PHONY: update-views
 update-views: $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS))
-	@mkdir -p views
-	cp $^ views/
+	@mkdir -p $(COMMITTED_DIR)
+	cp $^ $(COMMITTED_DIR)/

@@ -339,7 +339,7 @@ bad_views() {
 # setup arc is taken out of the good comparison.
 bad_model_correlation() {
   local nominal=${NOMINAL_MODEL:-build/sre/views_models/sre_func_SS.lib}
-  local arcs=build/checks/model_correlation
+  local arcs=${CORRELATION_DIR:-build/checks/sre/model_correlation}
   [ -f "$views/sre.lef" ] || { not_made model-correlation "no views in $views (make views)"; return; }
   [ -f "$nominal" ] || { not_made model-correlation "no nominal model $nominal (make views)"; return; }
   copy_views nominal

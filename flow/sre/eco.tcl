@@ -98,6 +98,9 @@ foreach leaf $slow_leaves {
 # routing are scan shift paths (QN to SI), which have setup to spare.
 set eco_hold_margin_ps 12
 set eco_setup_margin_ps 10
-repair_timing -setup -setup_margin 0 -verbose
+if {![info exists eco_setup_repair_margin_ps]} {
+  set eco_setup_repair_margin_ps 0
+}
+repair_timing -setup -setup_margin $eco_setup_repair_margin_ps -verbose
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin $eco_setup_margin_ps -verbose

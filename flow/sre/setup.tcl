@@ -92,4 +92,9 @@ if {$sre_grade eq "sre_1g25"} {
 
   # CLOCK TREE
   set early_clock_registers {g_power*.u_power.select*}
+
+  # ECO
+  # The grade's routed setup is repaired to the 10 ps hand-off margin and
+  # 2 ps more, which sign-off's own extraction may read apart from the flow.
+  set eco_setup_repair_margin_ps 12
 }

@@ -6,7 +6,7 @@ if {[info exists ::env(LEAK_THREADS)]} {
   set leak_threads $::env(LEAK_THREADS)
 }
 set_thread_count $leak_threads
-set leak_dir build/sre_leak
+set leak_dir build/${sre_grade}_leak
 if {[info exists ::env(LEAK_DIR)]} {
   set leak_dir $::env(LEAK_DIR)
 }
