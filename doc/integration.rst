@@ -124,7 +124,7 @@ File                                   Corners    How it is written
 ``sre.v``                              --         ``write_verilog``, fill and taps left out
 ``sre_SS.spef``, ``_TT``, ``_FF``      SS, TT, FF the database's extraction (the kit has one rule set)
 ``sre_func.sdc``, ``sre_shift.sdc``    --         ``write_sdc`` after the project's SDC of the mode
-``sre_MODE_CORNER_late.lib``           SS, TT, FF ``write_timing_model``, arcs moved onto flat timing
+``sre_MODE_CORNER_late.lib``           SS, TT, FF ``write_timing_model``, limits and supplies added, arcs moved onto flat timing
 ``sre_MODE_CORNER_early.lib``          SS, TT, FF the same, with the early clock-to-output
 ``pin_order.txt``                      --         the pin order frozen with the RTL
 ====================================== ========== ===================================================
@@ -185,10 +185,7 @@ What the model gives up against flat timing:
   8 ps), and the top adds its own on top of it.
 - The insertion on each clock pin spans the earliest to the latest register
   or memory, not the mean to which the budgets count.
-- The models carry no design-rule limits (``max_transition``,
-  ``max_capacitance``) and no supply pins, so a top's repair does not see
-  the block's own limits at its pins, and power analysis at the top does not
-  count the block from them.
+- The models carry no internal or leakage power.
 
 ``make check-model-correlation`` times the delivered netlist, SPEF and SDC
 flat and reads the delivered models in a wrapper, for every port in both
@@ -230,6 +227,48 @@ scan out             late clock-to-output      192        1.0        1.0
 
 Every arc sits 1.0 ps on the safe side, the writer's margin, because the
 delivered netlist times as the database does.
+
+Limits and supplies in the models
+---------------------------------
+
+Every model carries the block's own design rule limits at its pins, so
+that a top's repair keeps within what the cells behind each pin accept. The
+model writer takes them with OpenSTA from the leakage ECO database and its
+SPEF at the model's corner, before the SDC is read, and writes them in the
+model's units (ps and fF):
+
+- ``max_transition`` on each input, clock pins included, is the smallest
+  ``max_transition`` of the cell inputs on the port's net, as the kit
+  Liberty of that corner gives it on the pin or as its library default.
+- ``max_capacitance`` on each output is the driving cell's
+  ``max_capacitance`` at that corner less the block's own load on the net,
+  which is the SPEF's wire capacitance plus any other cell inputs.
+
+=========== ===================== ================== =====================================
+Pins        Attribute             SS, TT and FF      Set by
+=========== ===================== ================== =====================================
+314 inputs  ``max_transition``    320 ps             input, hold and clock root buffers
+114 outputs ``max_capacitance``   92.03 to 92.10 fF  output buffers (BUFx2, 92.16 fF)
+=========== ===================== ================== =====================================
+
+The kit gives these cells the same limits at every corner, and the block
+has one SPEF, so the figures do not move with the corner. The output
+buffers sit at the pins, and their own wire takes 0.06 to 0.13 fF. The
+tied-off outputs ``res_data[61]`` and ``csr_rdata[31]`` carry no
+``max_capacitance``, because the kit's tie cell has none, and the unread
+``csr_wdata[31:24]`` reach no cell and carry no ``max_transition``.
+
+The cell has the supply pins ``VDD`` (``primary_power``) and ``VSS``
+(``primary_ground``), and every signal pin names them as its
+``related_power_pin`` and ``related_ground_pin``. Each library's
+``voltage_map`` gives ``VDD`` at the nominal voltage of the kit Liberty of
+its corner (0.63 V at SS, 0.70 V at TT, 0.77 V at FF) and ``VSS`` at 0 V.
+The model writer gives ``VDD`` and ``VSS`` as signal inputs, which OpenSTA
+would take over the supply pins, so the writer's script removes them.
+
+``make check-views`` fails on a model that lacks any of these, gives a
+``VDD`` other than its corner's, or states a limit outside 1 ps to 1 ns or
+0.1 fF to 2 pF, which would point to a unit slip.
 
 Trial top
 ---------

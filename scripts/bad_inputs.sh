@@ -274,10 +274,14 @@ bad_constraints() {
 # Each case is a copy of the delivered views, linked file by file, with one
 # file damaged: the fast functional model cut off halfway, the LEF without
 # the pin s_first, the fast model replaced by the slow one under the fast
-# one's name, as a writer with both corners loaded would have made it, the
+# one's name and voltage, as a writer with both corners loaded would have
+# made it, the
 # LEF's obstructions stopping 1.057 um short of the south and north edges and
-# the clk pin a signal, as the abstract writer gives them, and the slow model
-# with its area line unterminated, as the model writer gives it.
+# the clk pin a signal, as the abstract writer gives them, the slow model
+# with its area line unterminated, as the model writer gives it, the slow
+# model without its pin limits, supply pins and voltage map, as release 1.1
+# delivered it, the fast model with the slow corner's VDD, and the typical
+# model in ns with no load unit, its limits unchanged.
 copy_views() {
   local name=$1 file
   rm -rf "$work/views_$name"
@@ -291,7 +295,7 @@ bad_views() {
   local good name
   [ -f "$views/sre.lef" ] || { not_made views "no views in $views (make views)"; return; }
   good=$(realpath "$views")
-  for name in truncated lef corners obstruction area; do
+  for name in truncated lef corners obstruction area limits voltage units; do
     copy_views $name
   done
 
@@ -313,7 +317,8 @@ bad_views() {
 
   lib=$work/views_corners/sre_func_FF_late.lib
   rm "$lib"
-  sed 's/^library (sre_func_SS)/library (sre_func_FF)/' "$good/sre_func_SS_late.lib" > "$lib"
+  sed 's/^library (sre_func_SS)/library (sre_func_FF)/; s/^  voltage_map (VDD, 0.63);$/  voltage_map (VDD, 0.77);/' \
+    "$good/sre_func_SS_late.lib" > "$lib"
   expect_failure views-corners "FAIL +.*clock-to-output falls from corner to corner" \
     make --no-print-directory check-views VIEWS_DIR="$work/views_corners" VIEW_MODES=func
 
@@ -330,6 +335,39 @@ bad_views() {
   sed -E 's/^( *area : [0-9.]+) ;$/\1 /' "$good/sre_func_SS_late.lib" > "$lib"
   expect_failure views-area "FAIL +sre_func_SS_late.lib ends every simple attribute with a semicolon \(1 do not" \
     make --no-print-directory check-views VIEWS_DIR="$work/views_area" VIEW_MODES=func
+
+  lib=$work/views_limits/sre_func_SS_late.lib
+  rm "$lib"
+  awk '/^ *pg_pin *\(/ { skip = 1 } skip { if (/}/) skip = 0; next }
+    !/^ *(voltage_map|max_transition|max_capacitance|related_power_pin|related_ground_pin)[ (:]/' \
+    "$good/sre_func_SS_late.lib" > "$lib"
+  if grep -qE "pg_pin|voltage_map|max_transition|max_capacitance|related_(power|ground)_pin" "$lib" \
+      || ! grep -q "pin(\"s_valid\")" "$lib"; then
+    not_made views-limits "cannot strip the limits and supplies from the slow model"
+  else
+    expect_failure views-limits "FAIL +sre_func_SS_late.lib: (voltage_map|supply pins|related_power_pin|max_transition|max_capacitance)" \
+      make --no-print-directory check-views VIEWS_DIR="$work/views_limits" VIEW_MODES=func
+  fi
+
+  lib=$work/views_voltage/sre_func_FF_late.lib
+  rm "$lib"
+  sed 's/^  voltage_map (VDD, 0.77);$/  voltage_map (VDD, 0.63);/' "$good/sre_func_FF_late.lib" > "$lib"
+  if ! grep -q "^  voltage_map (VDD, 0.63);$" "$lib"; then
+    not_made views-voltage "cannot give the fast model the slow corner's VDD"
+  else
+    expect_failure views-voltage "FAIL +sre_func_FF_late.lib: voltage_map VDD 0.63,.*kit FF 0.77" \
+      make --no-print-directory check-views VIEWS_DIR="$work/views_voltage" VIEW_MODES=func
+  fi
+
+  lib=$work/views_units/sre_func_TT_late.lib
+  rm "$lib"
+  sed -E 's/^( *time_unit *: *)"1ps";$/\1"1ns";/; /^ *capacitive_load_unit *\(/d' "$good/sre_func_TT_late.lib" > "$lib"
+  if ! grep -qE '^ *time_unit *: *"1ns";$' "$lib" || grep -q "capacitive_load_unit" "$lib"; then
+    not_made views-units "cannot change the units of the typical model"
+  else
+    expect_failure views-units "FAIL +sre_func_TT_late.lib( states its time and load units|: max_transition .* [1-9][0-9]* outside)" \
+      make --no-print-directory check-views VIEWS_DIR="$work/views_units" VIEW_MODES=func
+  fi
 }
 
 # MODEL CORRELATION

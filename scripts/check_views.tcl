@@ -179,6 +179,14 @@ check [expr {$clock_uses eq "{clk CLOCK} {csr_clk CLOCK}"}] "clock pins are of u
 check [$master getSymmetryX] "$design may be mirrored about the x axis (SYMMETRY X)"
 
 # TIMING MODELS
+# csr_rdata[31] and res_data[61] are tied off and csr_wdata[31:24] is never
+# read, so these bits carry no arc. The kit gives its tie cell no
+# max_capacitance and the unread bits reach no cell, so they carry no design
+# rule limit either.
+set constant_outputs {res_data[61] csr_rdata[31]}
+set unread_inputs {csr_wdata[24] csr_wdata[25] csr_wdata[26] csr_wdata[27] csr_wdata[28] csr_wdata[29] \
+  csr_wdata[30] csr_wdata[31]}
+
 # Every corner's pair of models is read into one session with its own corner,
 # the late one for the late analysis and the early one for the early, as a
 # top reads them, beside the kit's libraries, which hold the SDC's driving
@@ -213,9 +221,107 @@ foreach corner $corners {
     # OpenSTA reads a simple attribute without its semicolon, stricter
     # readers do not.
     set stream [open $file r]
-    set unterminated [regexp -all -line {^\s*\w+\s*:[^;\{]*$} [read $stream]]
+    set lib_text [read $stream]
     close $stream
+    set unterminated [regexp -all -line {^\s*\w+\s*:[^;\{]*$} $lib_text]
     check [expr {$unterminated == 0}] "[file tail $file] ends every simple attribute with a semicolon ($unterminated do not)"
+
+    # SUPPLIES
+    # The corner's voltage is the nominal voltage of its kit Liberty.
+    set stream [open [lindex [kit_liberty $corner] 0] r]
+    regexp {\n\s*nom_voltage\s*:\s*([0-9.]+)\s*;} [read $stream] -> kit_voltage
+    close $stream
+    set voltages [dict create]
+    foreach {-> supply value} [regexp -all -inline {\n\s*voltage_map\s*\(\s*(\w+)\s*,\s*([-0-9.eE+]+)\s*\)} $lib_text] {
+      dict lappend voltages $supply $value
+    }
+    set found {}
+    foreach supply {VDD VSS} {
+      lappend found "$supply [expr {[dict exists $voltages $supply] ? [join [dict get $voltages $supply] ,] : "none"}]"
+    }
+    check [expr {[info exists kit_voltage] && [dict exists $voltages VDD] && [dict exists $voltages VSS]
+                 && [dict get $voltages VDD] == $kit_voltage && [dict get $voltages VSS] == 0}] \
+      "[file tail $file]: voltage_map [join $found {, }] V (kit $corner [expr {[info exists kit_voltage] ? $kit_voltage : "none"}] V, VSS 0)"
+    unset -nocomplain kit_voltage
+    set found {}
+    set bad_supplies 0
+    foreach {supply type} {VDD primary_power VSS primary_ground} {
+      set written 0
+      if {[regexp [format {pg_pin\(\s*"?%s"?\s*\)\s*\{([^\}]*)\}} $supply] $lib_text -> body]} {
+        set written [expr {[regexp [format {pg_type\s*:\s*"?%s"?\s*;} $type] $body]
+                           && [regexp [format {voltage_name\s*:\s*"?%s"?\s*;} $supply] $body]}]
+      }
+      set supply_port [$cell find_liberty_port $supply]
+      set read_as_supply [expr {$supply_port ne "NULL" && [$supply_port is_pwr_gnd]}]
+      lappend found "$supply [expr {$written ? $type : "missing"}][expr {$read_as_supply ? "" : " (not read as a supply)"}]"
+      if {!$written || !$read_as_supply} {
+        incr bad_supplies
+      }
+    }
+    check [expr {$bad_supplies == 0}] "[file tail $file]: supply pins [join $found {, }]"
+
+    # PIN LIMITS
+    # Limits are converted from the model's own units. A unit slip shows as a
+    # limit outside 1 ps to 1 ns or 0.1 fF to 2 pF.
+    set pin_attributes [dict create]
+    set pin ""
+    foreach line [split $lib_text "\n"] {
+      if {[regexp {^\s*(?:bus|pg_pin)\(} $line]} {
+        set pin ""
+      } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+        set pin $name
+        dict set pin_attributes $pin {}
+      } elseif {$pin ne "" && [regexp {^\s*(max_transition|max_capacitance|related_power_pin|related_ground_pin)\s*:\s*"?([^";]+)"?\s*;} $line -> attribute value]} {
+        dict set pin_attributes $pin $attribute $value
+      }
+    }
+    set scales {}
+    if {[regexp {\n\s*time_unit\s*:\s*"1ps"\s*;} $lib_text]} {
+      dict set scales max_transition 1.0
+    } elseif {[regexp {\n\s*time_unit\s*:\s*"1ns"\s*;} $lib_text]} {
+      dict set scales max_transition 1000.0
+    }
+    if {[regexp -nocase {\n\s*capacitive_load_unit\s*\(\s*1\s*,\s*ff\s*\)} $lib_text]} {
+      dict set scales max_capacitance 1.0
+    } elseif {[regexp -nocase {\n\s*capacitive_load_unit\s*\(\s*1\s*,\s*pf\s*\)} $lib_text]} {
+      dict set scales max_capacitance 1000.0
+    }
+    check [expr {[dict size $scales] == 2}] "[file tail $file] states its time and load units in ps or ns and fF or pF"
+    set unrelated {}
+    foreach port $ports {
+      set attributes [expr {[dict exists $pin_attributes $port] ? [dict get $pin_attributes $port] : {}}]
+      if {![dict exists $attributes related_power_pin] || [dict get $attributes related_power_pin] ne "VDD"
+          || ![dict exists $attributes related_ground_pin] || [dict get $attributes related_ground_pin] ne "VSS"} {
+        lappend unrelated $port
+      }
+    }
+    check [expr {[llength $unrelated] == 0}] \
+      "[file tail $file]: related_power_pin VDD and related_ground_pin VSS on every signal pin ([llength $unrelated] without[expr {[llength $unrelated] ? ": [lrange $unrelated 0 4]" : ""}])"
+    foreach {attribute direction exempt unit low high} [list \
+        max_transition input $unread_inputs ps 1.0 1000.0 \
+        max_capacitance output $constant_outputs fF 0.1 2000.0] {
+      set without {}
+      set outside {}
+      set values {}
+      foreach port $ports {
+        if {[dict get $directions $port] ne $direction || $port in $exempt} {
+          continue
+        }
+        set attributes [expr {[dict exists $pin_attributes $port] ? [dict get $pin_attributes $port] : {}}]
+        if {![dict exists $attributes $attribute] || ![string is double -strict [dict get $attributes $attribute]]} {
+          lappend without $port
+          continue
+        }
+        set value [expr {[dict get $attributes $attribute] * ([dict exists $scales $attribute] ? [dict get $scales $attribute] : 0.0)}]
+        lappend values $value
+        if {$value < $low || $value > $high} {
+          lappend outside $port
+        }
+      }
+      set range [expr {[llength $values] ? [format "%.3f to %.3f %s" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $unit] : "none"}]
+      check [expr {[llength $values] > 0 && [llength $without] == 0 && [llength $outside] == 0}] \
+        "[file tail $file]: $attribute on [llength $values] ${direction}s, $range ([llength $without] without[expr {[llength $without] ? ": [lrange $without 0 4]" : ""}], [llength $outside] outside $low to $high $unit)"
+    }
   }
   foreach kit_file [concat [kit_liberty $corner] [kit_macro_liberty]] {
     read_liberty -corner $corner $kit_file
@@ -309,11 +415,8 @@ foreach clock {clk csr_clk} {
 }
 
 # PORT ARCS
-# Key ports and the clock of their arcs, by mode. res_data[61] and
-# csr_rdata[31] are constant and csr_wdata[31:24] is never read, so those bits
-# carry no arc.
-set no_arc {res_data[61] csr_rdata[31] csr_wdata[24] csr_wdata[25] csr_wdata[26] csr_wdata[27] \
-  csr_wdata[28] csr_wdata[29] csr_wdata[30] csr_wdata[31]}
+# Key ports and the clock of their arcs, by mode.
+set no_arc [concat $constant_outputs $unread_inputs]
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 1} {$chain < 16} {incr chain} {

@@ -45,7 +45,11 @@ The RTL is frozen at commit 12ec628 (specification, RTL freeze).
   wires inside the old abstract's outline. R15 rebuilt the views on a copy
   of R14's build folder, where no stage before the views reran, and ended
   **SIGNOFF PASS** on both configurations with `rebuilt` matching the new
-  views (`runs/r15_views_top_trial.rst`). These commits are not a release.
+  views (`runs/r15_views_top_trial.rst`). The timing models have since
+  gained design rule limits at their pins and supply pins (integration
+  notes, limits and supplies in the models), rewritten from the same
+  database with their arcs unchanged; sign-off has not been rerun on them.
+  These commits are not a release.
 
 | Target | Limit | Closed (R14) | After the leakage ECO (R14) |
 | --- | --- | --- | --- |
@@ -203,7 +207,6 @@ bench cases from the reference model.
   west, so a top's clock comes round the block's end. In the trial top the
   result bus then missed hold by 16.0 ps at FF until 43 hold cells were
   added (`doc/integration.rst`, trial top).
-- The models carry no design-rule limits and no supply pins.
 - The timing models equal flat timing, plus 1 ps, only at the SDC's driver
   and load; away from it their slopes are nominal. The model correlation
   check uses the same timing procedure as the model writer, so it shows that
