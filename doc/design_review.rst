@@ -165,3 +165,76 @@ Points the first review left to the design, and how they were settled:
 - Surplus engines when B is not a multiple of E: masked in the last coarse
   pass (case ``partial`` in the ``average`` run).
 - The register map: the interface note.
+
+Review of the 1.25 GHz grade
+----------------------------
+
+The plan of the 1.25 GHz grade (specification, speed grades) was reviewed
+once against its budgets, in the same way, before its flow was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-13
+     - With the front-end budgets kept at 400 ps in and 355 ps out, the
+       sample-port inputs lose the whole 88.8 ps: ``s_data[141]`` goes from
+       +59.0 ps to −29.8 ps, ``res_ready`` to −25.5 ps, ``s_valid`` and
+       ``s_first`` to about −15 ps, 24 to 40 ps short of the 10 ps hand-off
+       margin. These pins lie over the capture macros and reach their
+       registers on the macros' east face.
+     - high
+     - The front-end budgets are a share of the period, as the top
+       apportions them at 1.125 GHz: 45% in (360 ps) and 40% out (320 ps).
+       The sample-port inputs are a path class of their own in the timing
+       table by class, with the capture branch's clock arrival.
+     - sign-off's port budgets and port skew in run R16, the grade's first
+       placed and routed run, and the sample-port class of its timing tables
+   * - DR-14
+     - The sign-off bench and power run take the clock period from the
+       design file, which gives 0.8888 ns. The workload at 888.8 ps against
+       an SDC at 800 ps fails the power check, or judges power and IR drop
+       at 1.125 GHz activity.
+     - high
+     - The grade has its own design file with ``clk`` at 0.800 ns, named by
+       both of its configurations.
+     - ``power`` and ``ir`` in R16's sign-off run of ``sre_1g25``, with the
+       workload's period in its log
+   * - DR-15
+     - The worst path of the 1.125 GHz grade starts at ``power_select``, one
+       register that drives the four power units. A keep in synthesis cannot
+       make copies of it.
+     - high
+     - It is placed at the centroid of its loads before its fan-out is
+       buffered, and hung one buffer above its leaf. Copies would be an RTL
+       change under the freeze rule.
+     - the power-select class in R16's placed and closed timing tables
+   * - DR-16
+     - The SDCs write 888.8 ps in six places, so a period parameter reruns
+       every 1.125 GHz stage, and a change for the new grade that is not tied
+       to it moves the released databases.
+     - medium
+     - One table gives both SDCs the grade's period and budgets, and every
+       flow setting of the grade is made in the grade's section of the flow
+       settings. The 1.125 GHz stages rerun and must rebuild R14's databases.
+     - the comparison of the 1.125 GHz grade's database hashes with R14's
+   * - DR-17
+     - The leakage ECO swaps only LVT to RVT, so SLVT cells are never swapped
+       back. The accumulate loops (+49 to +100 ps at 800 ps in LVT) and the
+       capture read (mostly the memory's fixed 240 ps access) gain little
+       from SLVT.
+     - medium
+     - SLVT goes only to paths that fail, by repair's own choice. For the
+       1.25 GHz grade the leakage ECO first takes SLVT cells with slack back
+       to LVT, then LVT to RVT.
+     - the own Vt mix check before and after the grade's leakage ECO, and
+       its slack comparison
+
+The same review corrected two figures of the plan: at four engines there are
+16 accumulate loops, not 24, and the size check allows 1.5 times the
+``cells`` setting.

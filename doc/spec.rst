@@ -418,13 +418,83 @@ Scan and clock gating
   enabled only while its unit works, and one per register bank, enabled by
   writes.
 
+Speed grades
+------------
+
+The block is built in two speed grades from the same frozen RTL, on the same
+outline, with the same pins at the same places and the same pin order, so
+that either drops into the DSP top. Make's ``GRADE`` selects one, and the
+SDCs take the grade's period and front-end budgets from one table
+(``constraints/sre_grade.tcl``).
+
+============ ========= ========= ============== ============== =========================
+Grade        Clock     Period    Sample port in Result bus out Sign-off configurations
+============ ========= ========= ============== ============== =========================
+``sre``      1.125 GHz 888.8 ps  400 ps         355 ps         ``sre``, ``sre_leak``
+``sre_1g25`` 1.25 GHz  800.0 ps  360 ps (45%)   320 ps (40%)   ``sre_1g25``,
+                                                               ``sre_1g25_leak``
+============ ========= ========= ============== ============== =========================
+
+The 1.25 GHz grade serves a front end that samples at 160 GSa/s, 128
+samples per core cycle. The DSP top apportions the front-end interface by
+share of the period, so both port budgets shrink with it. The register port
+keeps 1.6 ns each way at 250 MHz, scan shift stays at 100 MHz, and the
+uncertainty (27 ps setup, 8 ps hold) and the derates are those of the
+1.125 GHz grade. The crossings and the reset pins are bounded by one core
+period of the grade. The grade's design file (``design_1g25.json``) gives
+``clk`` at 0.800 ns, so that the bench and the power workload run at the
+grade's clock. Each grade has its own build folders (``build/GRADE`` and
+``build/GRADE_leak``) and views.
+
+We timed release 1.1's databases at 800 ps before planning the grade
+(``runs/grade_1g25_paths.rst``). The closed database failed 140 endpoints by
+up to 49.2 ps, in four classes: the lag products (122 endpoints, 23 cells
+deep, 3% wire), ``power_select`` (13, with 19% wire and 73 ps of clock skew
+against it), the accumulate loops (2) and the power units (2). The placed
+database, repaired for 888.8 ps with 25 ps to spare, failed only
+``power_select`` and the lag products at 800 ps. Most classes also lose 40
+to 46 ps to skew against their worst path, because launch and capture split
+at the clock port or at a unit's gate and the 5% derates act on nearly the
+whole insertion of about 300 ps. From that table, the grade differs from
+the 1.125 GHz grade only where a class fails:
+
+- Synthesis is unchanged. No class fails for its depth alone at placement,
+  and repair at placement closes the lag products, so the netlist is the
+  same 65,188 cells.
+- Placement repairs against 800 ps with the same 25 ps of margin. Repair may
+  swap cells to SLVT on failing paths (it may do so in both grades).
+  ``power_select``, which yosys merged for the four power units, drives 482
+  loads over 130 µm, and the timing-driven placer leaves it near the logic
+  that feeds it. It is moved to the centroid of its loads before its
+  fan-out is buffered.
+- The clock tree is built with the 1.125 GHz grade's settings, and its
+  limits follow the period (insertion at most 400 ps and register skew at
+  most 80 ps). ``power_select`` is hung one buffer above its leaf, because it
+  launches on the ungated branch, which the latency balancer leaves later
+  than the power units' gated branch that captures from it. A shallower
+  tree would return part of the derate on every path, but it would move
+  every path and the port registers against the mean, so it is kept for a
+  class that repair cannot close.
+- Routed setup is repaired to 12 ps, the 10 ps hand-off margin and 2 ps for
+  sign-off's own extraction. The 1.125 GHz grade repairs to 0 ps, because it
+  closes with more than 30 ps to spare.
+- SLVT stays on the paths that repair chose, and the own Vt mix check holds
+  it under the 25% cap. The leakage ECO first takes SLVT cells with slack
+  back to LVT, then swaps LVT to RVT as in the 1.125 GHz grade.
+
+Every setting of the grade is made in the grade's section of
+``flow/sre/setup.tcl``, so the 1.125 GHz grade's stages run the same
+commands as before and rebuild the same databases.
+
 RTL freeze
 ----------
 
 The RTL is frozen at commit 12ec628: the files under ``rtl/`` and
 ``design.json`` as they stand there, with ``NUM_ENGINES`` = 4. They are
 unchanged since. From here on an RTL change needs a reason from a report, a
-review or a failing test, and is recorded with it.
+review or a failing test, and is recorded with it. The 1.25 GHz grade
+builds from the same RTL. Its design file differs from ``design.json`` only
+in the period of ``clk``.
 
 Model studies
 -------------
