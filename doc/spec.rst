@@ -403,6 +403,10 @@ Timing and threshold voltages
   to their RVT twins of the same footprint, leaving the clock tree and the
   flops in LVT, and loses no worst setup or hold slack at any corner in
   either mode.
+- In the 1.25 GHz grade the ECO first takes SLVT cells with slack to their
+  LVT twins, under the same guard and with the same cells left out, and then
+  swaps LVT to RVT. A cell taken from SLVT can go on to RVT in the later
+  rounds if it still has the slack.
 
 Scan and clock gating
 ---------------------

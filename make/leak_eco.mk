@@ -3,7 +3,8 @@ LEAK_BUILD := build/$(GRADE)_leak
 .PHONY: leak-eco signoff-leak compare-slack
 
 # LEAKAGE ECO
-# The closed database's LVT cells go to RVT where timing allows, in four
+# The closed database's LVT cells go to RVT where timing allows, and in the
+# 1.25 GHz grade its SLVT cells first go to LVT. The ECO runs in four
 # sessions: shift mode marks the cells near its own worst paths, functional
 # mode picks the swaps among the rest, shift mode takes back any swap that
 # lost slack there, and functional mode times what stands and writes the

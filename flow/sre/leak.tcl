@@ -1,11 +1,19 @@
 # LEAKAGE ECO
-# LVT cells go to their RVT twins of the same footprint. The thread count is
-# fixed, so that the stage's run time is known.
+# Cells go to their twins of the same footprint in a higher threshold. The
+# thread count is fixed, so that the stage's run time is known.
 set leak_threads 4
 set leak_corners {SS TT FF}
-set leak_from_flavour L
-set leak_to_flavour R
 set leak_kept_masters {^(SDF|DFF)}
+
+# Swaps, in order, each as {from to} flavour. The 1.25 GHz grade's closed
+# database keeps SLVT on its critical paths, and timing repair leaves SLVT
+# cells that no longer need the speed, so these first go back to LVT. A cell
+# taken to LVT may then go on to RVT like any other LVT cell, because the
+# guard and the worst slacks decide a swap and not where the cell started.
+set leak_swaps {{L R}}
+if {$sre_grade eq "sre_1g25"} {
+  set leak_swaps {{SL L} {L R}}
+}
 
 # A swapped cell keeps 10 ps of setup slack over the closed database's worst
 # at every corner. Sign-off extracts the layout again, and its worst setup

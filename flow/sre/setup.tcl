@@ -1,7 +1,8 @@
 # DESIGN
 # The speed grade (constraints/sre_grade.tcl, from make's GRADE) names the
 # build folder; every setting made for a grade other than sre is made in the
-# grade's section at the end of this file.
+# grade's section at the end of this file, and the leakage ECO's swaps in
+# flow/sre/leak.tcl.
 source constraints/sre_grade.tcl
 set design sre
 set build_dir build/$sre_grade

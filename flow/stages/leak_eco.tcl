@@ -6,7 +6,7 @@ if {[info exists ::env(LEAK_THREADS)]} {
   set leak_threads $::env(LEAK_THREADS)
 }
 set_thread_count $leak_threads
-set leak_dir build/sre_leak
+set leak_dir build/${sre_grade}_leak
 if {[info exists ::env(LEAK_DIR)]} {
   set leak_dir $::env(LEAK_DIR)
 }
@@ -211,8 +211,8 @@ proc drives_clock {cell} {
   return $found
 }
 
-# Each candidate maps to {cell master twin}. Index 1 puts the LVT master
-# back and index 2 swaps to RVT.
+# Each candidate maps to {cell master twin}. Index 1 puts back the master
+# that the cell had before the swap and index 2 swaps to the twin.
 proc swap_to {insts index} {
   foreach inst $insts {
     $inst swapMaster [lindex [dict get $::candidates $inst] $index]
@@ -359,6 +359,19 @@ proc settle {batch} {
 set db [ord::get_db]
 set block [ord::get_db_block]
 set candidates [dict create]
+set swaps_taken [dict create]
+
+# SWAP LISTS
+# A list holds one name a line for each swap that a cell took, those of the
+# first swap of leak_swaps first. A cell taken from SLVT to LVT and then to
+# RVT is listed twice.
+proc swap_label {swap} {
+  if {[llength $::leak_swaps] == 1} {
+    return ""
+  }
+  set names {SL SLVT L LVT R RVT}
+  return "[dict get $names [lindex $swap 0]] to [dict get $names [lindex $swap 1]], "
+}
 
 proc write_names {file insts} {
   set stream [open $file w]
@@ -368,26 +381,86 @@ proc write_names {file insts} {
   close $stream
 }
 
+proc write_swaps {file insts} {
+  set stream [open $file w]
+  foreach swap $::leak_swaps {
+    foreach inst $insts {
+      if {$swap in [dict get $::swaps_taken $inst]} {
+        puts $stream [$inst getName]
+      }
+    }
+  }
+  close $stream
+}
+
 proc read_names {file} {
   set stream [open $file r]
   set insts {}
   while {[gets $stream name] >= 0} {
-    lappend insts [[ord::get_db_block] findInst $name]
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+      close $stream
+      error "$file names $name, which the database does not hold"
+    }
+    lappend insts $inst
   }
   close $stream
   return $insts
 }
 
-# Makes the swaps of a list again, as candidates of this session
+# The first swap from the master's flavour, and the twin that it gives
+proc twin_of {master} {
+  set name [$master getName]
+  foreach swap $::leak_swaps {
+    lassign $swap from to
+    if {[regsub "_ASAP7_75t_$from\$" $name "_ASAP7_75t_$to" twin_name]} {
+      set twin [$::db findMaster $twin_name]
+      if {$twin ne "NULL"} {
+        return [list $swap $twin]
+      }
+    }
+  }
+  error "$name has no twin in the swaps $::leak_swaps"
+}
+
+# Makes the swaps of a list again, as candidates of this session. A cell
+# listed twice takes the second swap from the flavour that the first gave it,
+# and index 1 of its candidate stays the closed database's master.
 proc swap_listed {file} {
-  set listed [read_names $file]
-  foreach inst $listed {
-    set master [$inst getMaster]
-    regsub "_ASAP7_75t_$::leak_from_flavour\$" [$master getName] "_ASAP7_75t_$::leak_to_flavour" twin_name
-    dict set ::candidates $inst [list [sta::find_instance [$inst getName]] $master [$::db findMaster $twin_name]]
+  set listed {}
+  foreach inst [read_names $file] {
+    if {[dict exists $::candidates $inst]} {
+      lassign [dict get $::candidates $inst] cell master reached
+    } else {
+      set cell [sta::find_instance [$inst getName]]
+      set master [$inst getMaster]
+      set reached $master
+      lappend listed $inst
+    }
+    lassign [twin_of $reached] swap twin
+    dict set ::candidates $inst [list $cell $master $twin]
+    dict lappend ::swaps_taken $inst $swap
   }
   swap_to $listed 2
   return $listed
+}
+
+proc note_swapped {insts} {
+  set line "[llength $insts] cells swapped"
+  if {[llength $::leak_swaps] > 1} {
+    set counts {}
+    foreach swap $::leak_swaps {
+      set count 0
+      foreach inst $insts {
+        if {$swap in [dict get $::swaps_taken $inst]} {
+          incr count
+        }
+      }
+      lappend counts "[string trimright [swap_label $swap] {, }] $count"
+    }
+    append line " ([join $counts {, }])"
+  }
+  note "$line, at [elapsed]"
 }
 
 switch $step {
@@ -416,86 +489,98 @@ switch $step {
   }
   func_swaps {
     # CANDIDATES
-    # Every placed LVT cell with an RVT twin of the same footprint is a
-    # candidate, except the clock tree, the flops and the cells of the shift
-    # window. The tree stays as it was built and balanced. Flops stay LVT
-    # because their clock pins load the tree's leaves: the lighter RVT clock
-    # pin moves clock arrivals by a fraction of a picosecond, which lowered
-    # the worst hold at FF when flops were swapped, and would move the port
-    # registers against the mean, whose spread sign-off holds to 5% of the
-    # period. The synchronizer flops (the reset synchronizers and the first
-    # stages in u_cdc) would keep LVT in any case, because a higher threshold
-    # slows the resolution of a metastable state and so cuts their MTBF.
+    # Every placed cell in a swap's from flavour with a twin of the same
+    # footprint in its to flavour is a candidate, except the clock tree, the
+    # flops and the cells of the shift window. The tree stays as it was built
+    # and balanced. Flops stay LVT because their clock pins load the tree's
+    # leaves: the lighter RVT clock pin moves clock arrivals by a fraction of
+    # a picosecond, which lowered the worst hold at FF when flops were
+    # swapped, and would move the port registers against the mean, whose
+    # spread sign-off holds to 5% of the period. The synchronizer flops (the
+    # reset synchronizers and the first stages in u_cdc) would keep LVT in any
+    # case, because a higher threshold slows the resolution of a metastable
+    # state and so cuts their MTBF. Each swap finds its candidates after the
+    # one before has stood, so its cells are timed at their new flavour.
     set shift_kept [dict create]
     foreach inst [read_names $leak_dir/7_leak_shift_kept.txt] {
       dict set shift_kept $inst 1
     }
-    set kept_clock 0
-    set kept_flops 0
-    set kept_shift 0
-    foreach inst [$block getInsts] {
-      set master [$inst getMaster]
-      set name [$master getName]
-      if {[$master isBlock] || [regexp {^(FILLER|TAPCELL|DECAP)} $name]} {
-        continue
-      }
-      if {![regsub "_ASAP7_75t_$leak_from_flavour\$" $name "_ASAP7_75t_$leak_to_flavour" twin_name]} {
-        continue
-      }
-      set twin [$db findMaster $twin_name]
-      if {$twin eq "NULL"} {
-        continue
-      }
-      set cell [sta::find_instance [$inst getName]]
-      if {[drives_clock $cell]} {
-        incr kept_clock
-      } elseif {[regexp $leak_kept_masters $name]} {
-        incr kept_flops
-      } elseif {[dict exists $shift_kept $inst]} {
-        incr kept_shift
-      } else {
-        dict set candidates $inst [list $cell $master $twin]
-      }
-    }
-    note "[dict size $candidates] candidates; kept $kept_clock clock tree cells, $kept_flops flops, $kept_shift in the shift window"
-
-    # SWAP
-    # Each round takes the candidates whose setup slack lies above the guard
-    # by at least the round's threshold, the most slack first. The batch is
-    # swapped, the cells that fell short of the guard at some corner or broke
-    # a slew or capacitance limit go back, and the rest must keep the worst
-    # slack of every scene. Cells short of the guard are tried again in later
-    # rounds.
-    set pending [dict keys $candidates]
     set swapped {}
-    foreach threshold $leak_rounds_ps {
-      set floor [expr {[dict get $floors [lindex $leak_corners 0] setup] + $leak_guard_ps + $threshold}]
-      set ranked {}
-      foreach inst $pending {
-        set slack [cell_slack [lindex [dict get $candidates $inst] 0]]
-        if {$slack >= $floor} {
-          lappend ranked [list $slack $inst]
+    foreach swap $leak_swaps {
+      lassign $swap from to
+      set label [swap_label $swap]
+      set candidates [dict create]
+      set kept_clock 0
+      set kept_flops 0
+      set kept_shift 0
+      foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set name [$master getName]
+        if {[$master isBlock] || [regexp {^(FILLER|TAPCELL|DECAP)} $name]} {
+          continue
+        }
+        if {![regsub "_ASAP7_75t_$from\$" $name "_ASAP7_75t_$to" twin_name]} {
+          continue
+        }
+        set twin [$db findMaster $twin_name]
+        if {$twin eq "NULL"} {
+          continue
+        }
+        set cell [sta::find_instance [$inst getName]]
+        if {[drives_clock $cell]} {
+          incr kept_clock
+        } elseif {[regexp $leak_kept_masters $name]} {
+          incr kept_flops
+        } elseif {[dict exists $shift_kept $inst]} {
+          incr kept_shift
+        } else {
+          dict set candidates $inst [list $cell $master $twin]
         }
       }
-      set batch {}
-      foreach entry [lsort -real -decreasing -index 0 $ranked] {
-        lappend batch [lindex $entry 1]
+      note "$label[dict size $candidates] candidates; kept $kept_clock clock tree cells, $kept_flops flops, $kept_shift in the shift window"
+
+      # SWAP
+      # Each round takes the candidates whose setup slack lies above the
+      # guard by at least the round's threshold, the most slack first. The
+      # batch is swapped, the cells that fell short of the guard at some
+      # corner or broke a slew or capacitance limit go back, and the rest
+      # must keep the worst slack of every scene. Cells short of the guard
+      # are tried again in later rounds.
+      set pending [dict keys $candidates]
+      foreach threshold $leak_rounds_ps {
+        set floor [expr {[dict get $floors [lindex $leak_corners 0] setup] + $leak_guard_ps + $threshold}]
+        set ranked {}
+        foreach inst $pending {
+          set slack [cell_slack [lindex [dict get $candidates $inst] 0]]
+          if {$slack >= $floor} {
+            lappend ranked [list $slack $inst]
+          }
+        }
+        set batch {}
+        foreach entry [lsort -real -decreasing -index 0 $ranked] {
+          lappend batch [lindex $entry 1]
+        }
+        swap_to $batch 2
+        set short [short_of_guard $batch]
+        swap_to $short 1
+        set batch [without $batch $short]
+        set offenders [electrical_offenders $batch]
+        swap_to $offenders 1
+        set batch [without $batch $offenders]
+        set kept [settle $batch]
+        set pending [without $pending [concat $batch $offenders]]
+        foreach inst $kept {
+          if {![dict exists $swaps_taken $inst]} {
+            lappend swapped $inst
+          }
+          dict lappend swaps_taken $inst $swap
+        }
+        note [format "%sround %d ps: %d tried, %d short of the guard, %d broke a limit, %d lost timing, %d kept, at %s" \
+          $label $threshold [llength $ranked] [llength $short] [llength $offenders] \
+          [expr {[llength $batch] - [llength $kept]}] [llength $kept] [elapsed]]
       }
-      swap_to $batch 2
-      set short [short_of_guard $batch]
-      swap_to $short 1
-      set batch [without $batch $short]
-      set offenders [electrical_offenders $batch]
-      swap_to $offenders 1
-      set batch [without $batch $offenders]
-      set kept [settle $batch]
-      set pending [without $pending [concat $batch $offenders]]
-      lappend swapped {*}$kept
-      note [format "round %d ps: %d tried, %d short of the guard, %d broke a limit, %d lost timing, %d kept, at %s" \
-        $threshold [llength $ranked] [llength $short] [llength $offenders] \
-        [expr {[llength $batch] - [llength $kept]}] [llength $kept] [elapsed]]
     }
-    write_names $leak_dir/7_leak_func_swaps.txt $swapped
+    write_swaps $leak_dir/7_leak_func_swaps.txt $swapped
   }
   shift_check {
     # SHIFT CHECK
@@ -503,11 +588,14 @@ switch $step {
     # slack go back. The timer stops the clock at the kit's clock gates while
     # their test enable is held at 1, so the gated registers go untimed in
     # this mode. Their shift paths are the functional ones at a 10 ns period,
-    # with the same hold checks, which the functional sessions hold.
+    # with the same hold checks, which the functional sessions hold. A cell
+    # that goes back returns to its flavour in the closed database, undoing
+    # both swaps where it took two, so that taking every swap back restores
+    # the closed database's slacks.
     set listed [swap_listed $leak_dir/7_leak_func_swaps.txt]
     set swapped [settle $listed]
     note "[expr {[llength $listed] - [llength $swapped]}] of [llength $listed] swaps went back"
-    write_names $leak_dir/7_leak_swaps.txt $swapped
+    write_swaps $leak_dir/7_leak_swaps.txt $swapped
   }
   func_check {
     # FUNCTIONAL CHECK
@@ -520,7 +608,7 @@ switch $step {
 
 # RESULT
 # A slew or capacitance violation or a lower worst slack stops the stage.
-note "[llength $swapped] cells swapped, at [elapsed]"
+note_swapped $swapped
 note_slacks eco
 note_loop_slacks eco
 if {[electrical_violations] > $closed_electrical || [llength [timing_losses]] > 0} {
@@ -541,12 +629,27 @@ write_def $leak_dir/7_leak.def
 write_verilog -remove_cells [list FILLER*_ASAP7_75t_* TAPCELL_ASAP7_75t_*] $leak_dir/7_leak.v
 
 # UNCHANGED LAYOUT
+# A line of the closed database becomes the ECO's line by one swap or by
+# several in turn.
+proc swapped_line {closed_line eco_line} {
+  for {set first 0} {$first < [llength $::leak_swaps]} {incr first} {
+    set line $closed_line
+    foreach swap [lrange $::leak_swaps $first end] {
+      lassign $swap from to
+      set line [string map [list _ASAP7_75t_$from _ASAP7_75t_$to] $line]
+      if {$line eq $eco_line} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # Returns how many lines of two files differ only in the flavour of a master,
 # and how many differ otherwise. A SPEF's date is not counted.
 proc compare_lines {closed_file eco_file} {
   set closed [open $closed_file r]
   set eco [open $eco_file r]
-  set flavour [list _ASAP7_75t_$::leak_from_flavour _ASAP7_75t_$::leak_to_flavour]
   set flavour_lines 0
   set other_lines 0
   while {[gets $closed closed_line] >= 0} {
@@ -557,7 +660,7 @@ proc compare_lines {closed_file eco_file} {
     if {$closed_line eq $eco_line || [string match {[*]DATE *} $closed_line]} {
       continue
     }
-    if {[string map $flavour $closed_line] eq $eco_line} {
+    if {[swapped_line $closed_line $eco_line]} {
       incr flavour_lines
     } else {
       incr other_lines
