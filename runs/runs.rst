@@ -46,6 +46,8 @@ R14 ae66ef7     det. route  +39.3    0        +8.6      --       0   8,791    cl
 R14 ae66ef7     ECO         +39.6    0        +11.6     --       0   --       one attempt
 R14 ae66ef7     sign-off    +39.6    0        +11.6     --       0   8,695    all checks pass, equal to R13 (record R14)
 R15 e4f8c9a     sign-off    +39.6    0        +11.6     --       0   8,695    views edited on R14's databases (record R15)
+R16 1dc56f1     leak ECO    +40.7    0        +11.6     --       --  --       R14's database, equal to R14's ECO
+R16 1dc56f1     leak ECO    −48.1    −12,427  +11.6     --       --  --       at 800 ps, 18 SLVT to LVT (record R16)
 === =========== =========== ======== ======== ========= ======== === ======== ========================================
 
 Records: ``r01_engine_count.rst``, ``r02_abc_script.rst``,
@@ -53,6 +55,6 @@ Records: ``r01_engine_count.rst``, ``r02_abc_script.rst``,
 ``r06_own_checks.rst``, ``r07_first_pass.rst``, ``r08_second_pass.rst``,
 ``r09_clean_rebuild.rst``, ``r10_margins.rst``, ``r11_leakage_eco.rst``,
 ``r12_closure.rst``, ``r13_release_1_1.rst``, ``r14_clean_release.rst``,
-``r15_views_top_trial.rst``.
+``r15_views_top_trial.rst``, ``r16_leak_slvt.rst``.
 In the sign-off rows the hold column is the worst of both modes and all
 corners, and \* marks 21,563 judged DRC markers and 2 router markers.
