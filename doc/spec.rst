@@ -487,8 +487,9 @@ the 1.125 GHz grade only where a class fails:
   back to LVT, then swaps LVT to RVT as in the 1.125 GHz grade.
 
 Every setting of the grade is made in the grade's section of
-``flow/sre/setup.tcl``, so the 1.125 GHz grade's stages run the same
-commands as before and rebuild the same databases.
+``flow/sre/setup.tcl``, and the leakage ECO's swaps in ``flow/sre/leak.tcl``,
+so the 1.125 GHz grade's stages run the same commands as before and rebuild
+the same databases.
 
 RTL freeze
 ----------

@@ -13,8 +13,8 @@ odb = "$leak/7_leak.odb"
 gds = "$leak/7_leak.gds"
 
 # FROZEN
-# The ECO swaps LVT cells for their RVT twins of the same footprint and
-# nothing else. Two kinds are left out of keep: netlist, because every swap
+# The ECO swaps SLVT cells for their LVT twins and LVT cells for their RVT
+# twins of the same footprint, and nothing else. Two kinds are left out of keep: netlist, because every swap
 # changes a cell's master, and base_layers, because the twins differ in their
 # threshold implant, which is a base layer. The swaps are held by logic
 # (a new master of the same function), and every metal and via layer must
