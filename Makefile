@@ -105,11 +105,15 @@ $(BUILD)/5_1_grt.odb: $(STAMPS)/grt
 grt: $(BUILD)/5_1_grt.odb
 
 # DETAILED ROUTE
+# The detailed router holds about 22 GB, so grades built side by side take
+# turns in the route and ECO stages.
+ROUTE_LOCK := flock build/route.lock
+
 $(STAMPS)/route: $(BUILD)/5_1_grt.odb $(call stage_inputs,flow/stages/route.tcl) FORCE
 	$(stamp)
 
 $(BUILD)/5_route.odb: $(STAMPS)/route
-	$(call run_stage,5_route,$(OPENROAD) flow/stages/route.tcl)
+	$(call run_stage,5_route,$(ROUTE_LOCK) $(OPENROAD) flow/stages/route.tcl)
 
 route: $(BUILD)/5_route.odb
 
@@ -120,7 +124,7 @@ $(STAMPS)/eco: $(BUILD)/5_route.odb $(call stage_inputs,flow/stages/eco.tcl) FOR
 	$(stamp)
 
 $(BUILD)/5_2_eco.odb: $(STAMPS)/eco
-	$(call run_stage,5_2_eco,$(OPENROAD) flow/stages/eco.tcl)
+	$(call run_stage,5_2_eco,$(ROUTE_LOCK) $(OPENROAD) flow/stages/eco.tcl)
 
 eco: $(BUILD)/5_2_eco.odb
 
