@@ -92,8 +92,8 @@ not matter. The engine rotates each lag product by −φ:
 
    I' = I\,C + Q\,S, \qquad Q' = Q\,C - I\,S
 
-and adds I' and Q' over the 2,048 samples of the record. The largest |C| + |S|
-in the table is 44 (C = S = 22 at k = 8), so |I'| and |Q'| never exceed
+and adds I' and Q' over the 2,048 samples of the record. The largest \|C\| + \|S\|
+in the table is 44 (C = S = 22 at k = 8), so \|I'\| and \|Q'\| never exceed
 128 · 44 = 5,632. Over 2,048 samples that is at most 11.6 million, inside the ±2\ :sup:`27` of a 28-bit
 accumulator. The accumulators therefore never overflow, and their top four
 bits only repeat the sign.
@@ -215,12 +215,12 @@ passes (2,060 a pass) at E = 4.
 Memories
 --------
 
-=============================== =================== =============== ===================================
-Instances                       Macro               Size (µm)       Use
-=============================== =================== =============== ===================================
+================================ =================== =============== ===================================
+Instances                        Macro               Size (µm)       Use
+================================ =================== =============== ===================================
 ``u_capture_x``, ``u_capture_y`` ``fakeram_256x128`` 16.72 × 84.0    one record, one polarization each
-``u_spectrum_0`` to ``_3``      ``fakeram7_256x32``  8.36 × 42.0     coarse and zoom sums, one lag each
-=============================== =================== =============== ===================================
+``u_spectrum_0`` to ``_3``       ``fakeram7_256x32`` 8.36 × 42.0     coarse and zoom sums, one lag each
+================================ =================== =============== ===================================
 
 Both macros have one read/write port, every pin on one edge (M4), and a single
 typical timing view (218 ps clock to output, 50 ps setup and hold). Paths
@@ -231,12 +231,14 @@ the project supplies models that write (``rtl/macros/``).
 Clocks, resets and modes
 ------------------------
 
-========== =========== ================================= ===================================
-Clock      Port        Period                            Contents
-========== =========== ================================= ===================================
-``clk``    ``clk``     888.8 ps (1.125 GHz, rounded down) everything but the register port
-``csr_clk`` ``csr_clk`` 4.0 ns (250 MHz)                 register port and register file
-========== =========== ================================= ===================================
+=========== =========== ================================== ===================================
+Clock       Port        Period                             Contents
+=========== =========== ================================== ===================================
+``clk``     ``clk``     888.8 ps (1.125 GHz, rounded down) everything but the register port
+``csr_clk`` ``csr_clk`` 4.0 ns (250 MHz)                   register port and register file
+=========== =========== ================================== ===================================
+
+The 1.25 GHz grade clocks ``clk`` at 800 ps (speed grades).
 
 The clocks are asynchronous to each other. ``rst_n`` and ``csr_rst_n`` each pass
 a two-flop synchronizer and reset their own domain synchronously, because no
@@ -516,17 +518,17 @@ R = 1, E = 6) and compares the second-zoom peak found with rounded powers
 against the peak found by squaring the exact accumulators. Moves and errors are
 in second-zoom spacings (F_STEP/16).
 
-===== === ======== ============ ============ ===== ======= ============= ============
-rms   S   mean |L| dropped bits median power moved largest median error median error
-                                                           (rounded)     (exact)
-===== === ======== ============ ============ ===== ======= ============= ============
-20    8   2.6      11           46           29    5       1.19          1.19
-20    8   2.6      14           1            46    1927    7.94          1.19
-20    6   10.4     11           618          18    4       0.93          0.99
-20    6   10.4     14           11           41    1355    2.67          0.99
-40    8   10.4     11           688          26    3       1.13          1.00
-40    8   10.4     14           14           41    1625    2.57          1.00
-===== === ======== ============ ============ ===== ======= ============= ============
+=== = ========== ============ ============ ===== ======= ====================== ====================
+rms S mean \|L\| dropped bits median power moved largest median error (rounded) median error (exact)
+=== = ========== ============ ============ ===== ======= ====================== ====================
+20  8 2.6        11           46           29    5       1.19                   1.19
+20  8 2.6        14           1            46    1927    7.94                   1.19
+20  6 10.4       11           618          18    4       0.93                   0.99
+20  6 10.4       14           11           41    1355    2.67                   0.99
+40  8 10.4       11           688          26    3       1.13                   1.00
+40  8 10.4       14           14           41    1625    2.57                   1.00
+=== = ========== ============ ============ ===== ======= ====================== ====================
+
 
 Dropping 14 bits wrecks the second zoom at every level. Dropping 11 bits never
 moves the result by as much as a first-zoom spacing and leaves the median error

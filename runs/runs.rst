@@ -46,6 +46,13 @@ R14 ae66ef7     det. route  +39.3    0        +8.6      --       0   8,791    cl
 R14 ae66ef7     ECO         +39.6    0        +11.6     --       0   --       one attempt
 R14 ae66ef7     sign-off    +39.6    0        +11.6     --       0   8,695    all checks pass, equal to R13 (record R14)
 R15 e4f8c9a     sign-off    +39.6    0        +11.6     --       0   8,695    views edited on R14's databases (record R15)
+R16 6f77d04     placement   +27.0    0        --        --       --  8,366    1.25 GHz grade, 800 ps, 24 SLVT cells
+R16 6f77d04     clock tree  +30.0    0        +12.5     --       --  8,812    2,726 hold cells
+R16 6f77d04     global rte  +10.5    0        +14.7     0        --  8,820    +1.8 ps before repair
+R16 6f77d04     det. route  +32.2    0        +7.7      --       0   8,820    0 router violations
+R16 6f77d04     ECO         +31.9    0        +12.2     --       0   --       47 nets routed again
+R16 9568ba5     sign-off    +19.2    0        +12.4     --       0   8,723    all checks pass (record R16)
+R17 9568ba5     ECO         +39.6    0        +11.6     --       0   --       1.125 GHz grade, figures of R14 (record R17)
 === =========== =========== ======== ======== ========= ======== === ======== ========================================
 
 Records: ``r01_engine_count.rst``, ``r02_abc_script.rst``,
@@ -53,6 +60,9 @@ Records: ``r01_engine_count.rst``, ``r02_abc_script.rst``,
 ``r06_own_checks.rst``, ``r07_first_pass.rst``, ``r08_second_pass.rst``,
 ``r09_clean_rebuild.rst``, ``r10_margins.rst``, ``r11_leakage_eco.rst``,
 ``r12_closure.rst``, ``r13_release_1_1.rst``, ``r14_clean_release.rst``,
-``r15_views_top_trial.rst``.
+``r15_views_top_trial.rst``, ``r16_grade_1g25.rst``,
+``r17_grade_regression.rst``. Before R16, ``grade_1g25_paths.rst`` times R14's
+databases at 800 ps, and ``leak_slvt_trial.rst`` tries the leakage ECO's SLVT
+step on R14's database. The R16 rows are at 800 ps.
 In the sign-off rows the hold column is the worst of both modes and all
 corners, and \* marks 21,563 judged DRC markers and 2 router markers.

@@ -4,8 +4,10 @@
 2,048-sample dual-polarization record from the front end, forms lag products
 at four programmable lags, measures their cyclic spectrum on a coarse grid of
 up to 144 bins and two zoom windows, and returns the peak frequency word and
-powers on a 64-bit result bus. It is hardened flat in ASAP7 at 1.125 GHz, with
-two 256×128 capture SRAMs, four 256×32 spectrum SRAMs and four bin engines.
+powers on a 64-bit result bus. It is hardened flat in ASAP7, with two
+256×128 capture SRAMs, four 256×32 spectrum SRAMs and four bin engines, in two
+speed grades on the same outline and pins: `sre` at 1.125 GHz and `sre_1g25`
+at 1.25 GHz (`make GRADE=sre_1g25 ...`; specification, speed grades).
 
 The specification is `doc/spec.rst`, the pins and registers are in
 `doc/interface.rst`, the design review is in `doc/design_review.rst`, and
@@ -22,66 +24,64 @@ R12 and R13, and its picture is byte-identical to R13's.
 
 ## Status
 
-The RTL is frozen at commit 12ec628 (specification, RTL freeze).
+The RTL is frozen at commit 12ec628 (specification, RTL freeze). Both grades
+build from it.
 
-- **Signed off: R14.** `make signoff SIGNOFF_ARGS=--record` ran once, in a
-  fresh clone with an empty build folder and an empty `HOME`, at commit
-  ae66ef7, and ended with status 0 after 1 h 59 min on eight threads. The
-  closed database ended **SIGNOFF PASS** (28 passed) and the leakage ECO's
-  database **SIGNOFF PASS** (30 passed), its `rebuilt` check matching the
-  committed views (16 of 16), and every own check passed, the model
-  correlation included (`runs/r14_clean_release.rst`). Every figure equals
-  that of R13, which built the same flow in three passes
-  (`runs/r13_release_1_1.rst`).
-- **Hand-off margins met.** Hold is +11.6 ps at FF (at least 10 ps asked),
-  and the clk port registers lie within 32.8 ps of the mean (44.4 ps
-  bound).
-- **Release 1.1** at commit 4258625: `signoff run --release` passed on both
-  configurations on R14's build folder (section below). Release 1.0 stays
-  at 8558a5a.
-- **Since release 1.1** the abstract obstructs the whole outline, marks the
-  clock pins and allows MX, and the models give the outline's area in
-  well-formed Liberty, after a trial top (`make top-trial`) routed clock
-  wires inside the old abstract's outline. R15 rebuilt the views on a copy
-  of R14's build folder, where no stage before the views reran, and ended
-  **SIGNOFF PASS** on both configurations with `rebuilt` matching the new
-  views (`runs/r15_views_top_trial.rst`). The timing models have since
-  gained design rule limits at their pins and supply pins (integration
-  notes, limits and supplies in the models), rewritten from the same
-  database with their arcs unchanged; sign-off has not been rerun on them.
-  These commits are not a release.
+- **1.125 GHz grade (`sre`), signed off: R14, release 1.1.** R14's clean
+  `make signoff SIGNOFF_ARGS=--record` at ae66ef7 ended **SIGNOFF PASS** on
+  the closed database (28 passed) and on the leakage ECO's (30 passed), with
+  every own check passing (`runs/r14_clean_release.rst`).
+- **1.25 GHz grade (`sre_1g25`), closed in R16, not yet released.** R16
+  (`runs/r16_grade_1g25.rst`) built the grade in the working checkout, with
+  the stage inputs of commit 9568ba5, beside R17. The closed database ended
+  **SIGNOFF PASS** (28 passed) with every hand-off margin, and the leakage
+  ECO's database @R16LEAK@ The own checks passed (scan shift, reset,
+  floorplan and pin order, Vt mix before and after the ECO, clock tree,
+  slack comparison, views, pin comparison, model correlation).
+- **1.125 GHz grade on the edited scripts: R17.** @R17STATUS@
+- **Release 1.2 is not made.** It needs the clean two-grade `make signoff
+  SIGNOFF_ARGS=--record` from a fresh clone and `signoff run --release` on
+  all four configurations (section below).
 
-| Target | Limit | Closed (R14) | After the leakage ECO (R14) |
-| --- | --- | --- | --- |
-| Setup at SS, extracted | slack ≥ 0 at 888.8 ps (hand-off ≥ 10 ps) | +39.6 ps | +40.7 ps |
-| Hold, both modes, all corners | slack ≥ 0 (hand-off ≥ 10 ps) | +11.6 ps (FF) | +11.6 ps (FF) |
-| Port skew at the clk port registers | ≤ 44.4 ps (hand-off ≤ 34.4 ps) | 32.8 ps | 32.8 ps |
-| Clock slew at TT | ≤ 60 ps | 38.1 ps | 38.1 ps |
-| Static IR drop | ≤ 3% | 1.45% (10.1 mV) | 1.42% (9.9 mV) |
-| DRC, routing rules, LVS | none beyond a stock block's | 0 | 0 |
-| Power on the workload at TT | (estimate) | 67.95 mW | 66.95 mW |
-| Leakage at TT | (estimate, memories typical only) | 0.847 mW | 0.809 mW |
-| Cycles per pass (B = 144, R = 1) | ≤ 2,090 | 2,059.9 | 2,059.9 |
-| Bench, gate-level simulation | all pass | 14 of 14, 20 of 20 | 14 of 14, 20 of 20 |
-| Coverage, lines and branches | ≥ 90% | 99.57%, 99.53% | 99.57%, 99.53% |
-| Mutants caught, all and control | ≥ 85%, ≥ 70% | 96.7%, 100% (90%, 90% by the own bench alone) | 90%, 90% |
-| Die area (goal) | ≤ 24,750 µm² | 24,748 µm² | 24,748 µm² |
-| Synthesized cells | ≤ 104,000 (size check) | 65,182 | 65,182 |
-| Placed standard cells | about 68,000 (specification, Size) | 68,465 and 3,346 taps | 68,465 |
-| Utilization | 54% | 54.1% | 54.1% |
-| Clock insertion and skew at the registers | ≤ 444 ps, ≤ 89 ps | 339.4 ps, 61.4 ps (own check) | not measured; the tree's cells and wires are unchanged (frozen check) |
-| SLVT / RVT share | ≤ 25% / ≥ 30% after the leakage ECO | 0.1% / 0.0% | 0.1% / 72.6% (own check) |
-| Timing models against flat timing | none optimistic by more than 0.5 ps (own check) | -- | 10,236 arcs, each 1.0 ps pessimistic |
+| Target | Limit, 1.125 GHz | `sre` closed (R14) | `sre` after ECO (R14) | Limit, 1.25 GHz | `sre_1g25` closed (R16) | `sre_1g25` after ECO (R16) |
+| --- | --- | --- | --- | --- | --- | --- |
+| Setup at SS, extracted | ≥ 0 at 888.8 ps (hand-off ≥ 10 ps) | +39.6 ps | +40.7 ps | ≥ 0 at 800 ps (hand-off ≥ 10 ps) | +19.2 ps | @L_SETUP@ |
+| Hold, both modes, all corners | ≥ 0 (hand-off ≥ 10 ps) | +11.6 ps (FF) | +11.6 ps (FF) | ≥ 0 (hand-off ≥ 10 ps) | +12.4 ps (FF) | @L_HOLD@ |
+| Sample port in, result bus out | 400 ps, 355 ps | met | met | 360 ps, 320 ps | met | met |
+| Port skew at the clk port registers | ≤ 44.4 ps (hand-off ≤ 34.4 ps) | 32.8 ps | 32.8 ps | ≤ 40 ps (hand-off ≤ 30 ps) | 21.0 ps | @L_SKEW@ |
+| Clock slew at TT | ≤ 60 ps | 38.1 ps | 38.1 ps | ≤ 60 ps | 26.5 ps | @L_SLEW@ |
+| Static IR drop | ≤ 3% | 1.45% | 1.42% | ≤ 3% (memories at 4.45 and 1.67 mW) | 1.97% | @L_IR@ |
+| DRC, routing rules, LVS | none beyond a stock block's | 0 | 0 | same | 0 | @L_DRC@ |
+| Power on the workload at TT | (estimate) | 67.95 mW | 66.95 mW | (estimate) | 75.64 mW | @L_POWER@ |
+| Cycles per pass (B = 144, R = 1) | ≤ 2,090 | 2,059.9 | 2,059.9 | ≤ 2,090 | 2,059.9 | 2,059.9 |
+| Bench, gate-level simulation | all pass | 14 of 14, 20 of 20 | 14 of 14, 20 of 20 | all pass | 14 of 14, 20 of 20 | @L_BENCH@ |
+| Coverage, lines and branches | ≥ 90% | 99.57%, 99.53% | 99.57%, 99.53% | ≥ 90% | 99.57%, 99.53% | @L_COV@ |
+| Mutants caught, all and control | ≥ 85%, ≥ 70% | 96.7%, 100% | 90%, 90% | ≥ 85%, ≥ 70% | 96.7%, 95% (90%, 85% by the own bench alone) | @L_MUT@ |
+| Die area (goal) | ≤ 24,750 µm² | 24,748 µm² | 24,748 µm² | ≤ 24,750 µm² | 24,748 µm² | 24,748 µm² |
+| Synthesized cells | ≤ 104,000 (size check) | 65,182 | 65,182 | ≤ 104,000 | 65,182 | 65,182 |
+| Utilization | 54% | 54.1% | 54.1% | 54% | 54.2% | 54.2% |
+| Clock insertion and skew at the registers (own check) | ≤ 444 ps, ≤ 89 ps | 339.4 ps, 61.4 ps | tree unchanged | ≤ 400 ps, ≤ 80 ps | 325.1 ps, 50.4 ps | tree unchanged |
+| SLVT / RVT share (own check) | ≤ 25% / ≥ 30% after the ECO | 0.1% / 0.0% | 0.1% / 72.6% | ≤ 25% / ≥ 30% after the ECO | 0.1% / 0.0% | 0.1% / 64.3% |
+| Pins against the 1.125 GHz abstract (own check) | equal | -- | equal | equal | -- | equal (440 pins) |
+| Timing models against flat timing (own check) | none optimistic by > 0.5 ps | -- | 10,236 arcs, 1.0 ps pessimistic | same | -- | 10,236 arcs, none more than 0.5 ps optimistic |
 
-All figures are from run R14 (`runs/r14_clean_release.rst`), a clean
-`make signoff` at commit ae66ef7. R15 repeated each of them on R14's
-databases at commit e4f8c9a. Paths through the memories and their power are estimates, because
-their views are typical only. The own checks (scan shift through all 16
-chains, the four-state reset simulation, floorplan and pin order, Vt mix,
-clock tree, the slack comparison of the ECO and the model correlation)
-passed, and each is seen to fail on a bad input (`make check-bad-inputs`,
-`runs/r06_own_checks.rst`, `runs/r13_release_1_1.rst`,
-`runs/r15_views_top_trial.rst`).
+The 1.125 GHz figures are from R14 (`runs/r14_clean_release.rst`), a clean
+`make signoff` at commit ae66ef7, and the 1.25 GHz figures from R16. Paths
+through the memories and their power are estimates, because their views are
+typical only. Each own check is seen to fail on a bad input (`make
+check-bad-inputs`, `runs/r06_own_checks.rst`, `runs/r13_release_1_1.rst`,
+`runs/r15_views_top_trial.rst`). Since release 1.1 the models of both
+grades carry design-rule limits and supply pins (`doc/integration.rst`),
+and the 1.125 GHz grade's views in `views/` were rewritten with them.
+
+## Release 1.2
+
+Not made yet. Release 1.2 is to carry both grades, with the models' limits
+and supply pins, from one clean `make signoff SIGNOFF_ARGS=--record` in a
+fresh clone with an empty build folder and `HOME` (both grades side by side,
+`sre` at 8 threads and `sre_1g25` at 6, the detailed router taking turns),
+followed by `signoff run --release` on `sre`, `sre_leak`, `sre_1g25` and
+`sre_1g25_leak`. Neither has run.
 
 ## Release 1.1
 
@@ -139,25 +139,35 @@ OpenROAD flow scripts' ASAP7 platform in `$FLOW_HOME/platforms/asap7`.
 
     make ci
 
-It synthesizes, floorplans and places the design, checks the constraints and
-the floorplan at global placement, runs the bench, coverage and mutants
-through `signoff run signoff/sre.toml --only lock,design,bench,coverage,mutants`,
+For each grade, side by side, it synthesizes, floorplans and places the
+design, checks the constraints and the floorplan at global placement, runs
+the bench, coverage and mutants through `signoff run signoff/GRADE.toml
+--only lock,design,bench,coverage,mutants`,
 proves the placed netlist against the RTL (`size`, `equiv`, `rtl`), and runs
 `signoff run --early` on the globally placed database, and it tries the
 chain-end moves on every scan chain of the placed database
 (`make check-chain-end-moves`). `.ci/run` passed in a clean clone with an
-empty `HOME` at commit ae66ef7 in 14 minutes and at 27a236e in 12.
+empty `HOME` at commit 9568ba5, with both grades, in 15 minutes.
 
-`make signoff` builds the design from the checkout to GDS (stages `synth`,
+`GRADE` selects the speed grade of every target below: `sre` (the default)
+or `sre_1g25`, whose databases lie in `build/sre_1g25/` and
+`build/sre_1g25_leak/`, views in `build/views_sre_1g25/` and committed views
+in `views/sre_1g25/`. `make signoff` runs `make signoff-grade` for both
+grades side by side (`sre` at 8 threads, `sre_1g25` at 6); the route and
+ECO stages take a lock, because the detailed router holds about 22 GB.
+
+`make signoff-grade` builds one grade from the checkout to GDS (stages `synth`,
 `floorplan`, `gplace`, `place`, `cts`, `grt`, `route`, `eco`, `final`, each
-with its database in `build/sre/`), runs `signoff run signoff/sre.toml` and
+with its database in `build/sre/` for the 1.125 GHz grade), runs `signoff
+run signoff/sre.toml` and
 the own checks (`check-scan`, `check-reset`, `check-floorplan`,
 `check-vt-mix`, `check-clock-tree`), then the leakage ECO (`leak-eco`,
 database in `build/sre_leak/`), its sign-off run and checks
 (`signoff-leak`: `signoff run signoff/sre_leak.toml`, the Vt mix and pin
 order, and `compare-slack` against the closed database), and the hand-off
-views (`views`, into `build/views/`, read back by `check-views` and compared
-with flat timing by `check-model-correlation`). `make update-views` copies
+views (`views`, into `build/views/`, read back by `check-views`, held to
+the committed 1.125 GHz abstract's pins by `check-pins` and compared with
+flat timing by `check-model-correlation`). `make update-views` copies
 the small text views into `views/`, where sign-off's `rebuilt` check
 compares them.
 `make top-trial` reads the committed views (or those in `TOP_VIEWS`) into a
@@ -168,12 +178,33 @@ the outline, a router marker or negative slack at the block's pins. It is
 not part of `make signoff`.
 `SIGNOFF_ARGS=--record` records the sign-off figures in `runs/signoff.csv`.
 A stage reruns when the content of any file that its script reads changes
-(`scripts/stage_inputs.py`). R14's `make signoff` took 1 h 59 min on eight
-threads, half of it in detailed routing and the ECO stage. `make check-bad-inputs` shows each own
+(`scripts/stage_inputs.py`). R14's one-grade `make signoff` took 1 h 59 min
+on eight threads, half of it in detailed routing and the ECO stage.
+`scripts/grade_paths.tcl` sums up a database's setup paths by class. `make check-bad-inputs` shows each own
 check failing on a bad input. `python3 model/make_cases.py` rewrites the
 bench cases from the reference model.
 
 ## Open items
+
+- Release 1.2 is not made: the clean two-grade `make signoff` and the four
+  release runs have not run (section above).
+- @R17OPEN@
+- The 1.25 GHz grade's sample port sets its worst setup path (`res_ready`
+  into `message_busy`, +19.2 ps at SS in R16), which the flow's own stage
+  report reads above +31.9 ps; we have not traced the difference.
+- At the grade's clock the bench leaves one more control mutant alive
+  (survivor 90, `abort_ack` stuck at 0 in `rtl/sre_ctrl.sv`): 85% by the
+  own bench alone, above the 70% bar. The bench is locked for the grade's
+  work, so no test was added.
+- The leakage ECO's guard counts from the closed database's worst slack, so
+  on a database that fails setup it lets swapped paths fall to that worst
+  (seen at 800 ps on R14's database, `runs/leak_slvt_trial.rst`). Both
+  closed databases meet setup, so it does not bind them. The SLVT step took
+  6 of 38 candidates in R16, because the others lie on the paths that
+  needed them.
+- The two grades' routes cannot run at once on this 48 GB machine (22 GB
+  each), so `make signoff` serializes them with a lock, and the clean
+  two-grade run takes longer than either grade alone.
 
 - The chain ends are aimed at the mean arrival of the data ports'
   registers, which commit 381c39e chose on a misreading of sign-off's port
@@ -182,9 +213,8 @@ bench cases from the reference model.
   the aim was kept as built (`runs/r12_closure.rst`).
 - The capture branch is clocked late: its registers set the worst port
   register (32.8 ps after the mean at SS in R14), and its gate and tree
-  levels are the cause; the hand-off margin is met by 1.6 ps.
-- `signoff/sre_leak.toml` names no extra bench, so the ECO's run counts
-  mutants by the own bench alone (90%, 90%), as a release does.
+  levels are the cause; the 1.125 GHz hand-off margin is met by 1.6 ps. In
+  R16 the worst port register lies 21.0 ps from the mean.
 - The engines placed one north and three south of the lag unit, where the
   plan asked for two and two; each sits against the lag bus, so this was
   left as the placer chose.
