@@ -7,6 +7,15 @@ protocols are in the interface note, and the design in the specification.
 Figures name the run that measured them. Every figure that rests on the
 memories' typical-only views is an estimate.
 
+The block comes in two speed grades with the same function, outline, pins,
+pin order and macro name: ``sre`` at 1.125 GHz, whose views are in
+``views/``, and ``sre_1g25`` at 1.25 GHz, whose views are in
+``views/sre_1g25/``. The grade's LEF and pin order are byte-identical to the
+1.125 GHz grade's in run R16, and ``make check-pins`` holds every built
+abstract to them, so the top swaps one grade for the other by its views
+alone. Its timing models, SDCs and power differ. Figures below are the
+1.125 GHz grade's unless the 1.25 GHz grade is named.
+
 Outline and pins
 ----------------
 
@@ -62,7 +71,8 @@ Clocks and resets
 =========== =========== ======================================================
 Clock       Period      Use
 =========== =========== ======================================================
-``clk``     888.8 ps    sample port, result bus, the whole core
+``clk``     888.8 ps    sample port, result bus, the whole core (800 ps in
+                        the 1.25 GHz grade)
 ``csr_clk`` 4.0 ns      register port
 =========== =========== ======================================================
 
@@ -71,8 +81,10 @@ a two-flop synchronizer or is a qualified bus. In shift mode both clock pins
 carry the tester's 100 MHz clock and ``scan_en`` is 1. The tree inside the
 block is balanced to its registers' mean arrival, about 285 ps at SS and
 167 ps at FF on ``clk`` and 166 ps and 96 ps on ``csr_clk`` (views of run
-R13). The top balances its own tree to these insertion delays, which the
-timing models carry.
+R13), and about 282 ps at SS on ``clk`` in the 1.25 GHz grade (run R16).
+The top balances its own tree to these insertion delays, which the timing
+models carry. The 1.25 GHz grade gives the front end 360 ps into the sample
+port and 320 ps out of the result bus, 45% and 40% of its period.
 
 ``rst_n`` and ``csr_rst_n`` are asynchronous at the pins. Each resets its own
 domain only, from the second rising edge of its clock after the pin falls

@@ -488,6 +488,10 @@ the 1.125 GHz grade only where a class fails:
   it under the 25% cap. The leakage ECO first takes SLVT cells with slack
   back to LVT, then swaps LVT to RVT as in the 1.125 GHz grade.
 
+In run R16 every class of the grade met setup with at least 19 ps at
+placement and after routing, with 52 SLVT cells (0.1%), the port registers
+within 21.0 ps of their mean and the tree's insertion at 325 ps.
+
 Every setting of the grade is made in the grade's section of
 ``flow/sre/setup.tcl``, and the leakage ECO's swaps in ``flow/sre/leak.tcl``,
 so the 1.125 GHz grade's stages run the same commands as before and rebuild

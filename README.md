@@ -20,7 +20,9 @@ finish stage from its final database with the cells coloured by unit, the
 six memories, the upper levels of the clock tree and the pins; supply straps
 are left out. R8's (`runs/layout_units_r8.png`) is read against the data
 flow in `runs/r09_clean_rebuild.rst`. R14 places the same database as R10,
-R12 and R13, and its picture is byte-identical to R13's.
+R12 and R13, and its picture is byte-identical to R13's. The 1.25 GHz
+grade's routed block of run R16 is `runs/layout_final_1g25.png`, with the
+same floorplan and unit placement.
 
 ## Status
 
@@ -35,7 +37,11 @@ build from it.
   (`runs/r16_grade_1g25.rst`) built the grade in the working checkout, with
   the stage inputs of commit 9568ba5, beside R17. The closed database ended
   **SIGNOFF PASS** (28 passed) with every hand-off margin, and the leakage
-  ECO's database @R16LEAK@ The own checks passed (scan shift, reset,
+  ECO's database **SIGNOFF PASS** (30 passed), its `rebuilt` check matching
+  the committed views in `views/sre_1g25/` (16 of 16) after a second
+  sign-off run of the ECO database (the first had no committed views to
+  compare). The ECO took 6 SLVT cells to LVT and 44,205 LVT cells to RVT
+  (64.3% RVT) and lost no worst slack at any corner in either mode. The own checks passed (scan shift, reset,
   floorplan and pin order, Vt mix before and after the ECO, clock tree,
   slack comparison, views, pin comparison, model correlation).
 - **1.125 GHz grade on the edited scripts: R17.** @R17STATUS@
@@ -45,18 +51,18 @@ build from it.
 
 | Target | Limit, 1.125 GHz | `sre` closed (R14) | `sre` after ECO (R14) | Limit, 1.25 GHz | `sre_1g25` closed (R16) | `sre_1g25` after ECO (R16) |
 | --- | --- | --- | --- | --- | --- | --- |
-| Setup at SS, extracted | ≥ 0 at 888.8 ps (hand-off ≥ 10 ps) | +39.6 ps | +40.7 ps | ≥ 0 at 800 ps (hand-off ≥ 10 ps) | +19.2 ps | @L_SETUP@ |
-| Hold, both modes, all corners | ≥ 0 (hand-off ≥ 10 ps) | +11.6 ps (FF) | +11.6 ps (FF) | ≥ 0 (hand-off ≥ 10 ps) | +12.4 ps (FF) | @L_HOLD@ |
+| Setup at SS, extracted | ≥ 0 at 888.8 ps (hand-off ≥ 10 ps) | +39.6 ps | +40.7 ps | ≥ 0 at 800 ps (hand-off ≥ 10 ps) | +19.2 ps | +19.2 ps |
+| Hold, both modes, all corners | ≥ 0 (hand-off ≥ 10 ps) | +11.6 ps (FF) | +11.6 ps (FF) | ≥ 0 (hand-off ≥ 10 ps) | +12.4 ps (FF) | +12.4 ps (FF) |
 | Sample port in, result bus out | 400 ps, 355 ps | met | met | 360 ps, 320 ps | met | met |
-| Port skew at the clk port registers | ≤ 44.4 ps (hand-off ≤ 34.4 ps) | 32.8 ps | 32.8 ps | ≤ 40 ps (hand-off ≤ 30 ps) | 21.0 ps | @L_SKEW@ |
-| Clock slew at TT | ≤ 60 ps | 38.1 ps | 38.1 ps | ≤ 60 ps | 26.5 ps | @L_SLEW@ |
-| Static IR drop | ≤ 3% | 1.45% | 1.42% | ≤ 3% (memories at 4.45 and 1.67 mW) | 1.97% | @L_IR@ |
-| DRC, routing rules, LVS | none beyond a stock block's | 0 | 0 | same | 0 | @L_DRC@ |
-| Power on the workload at TT | (estimate) | 67.95 mW | 66.95 mW | (estimate) | 75.64 mW | @L_POWER@ |
+| Port skew at the clk port registers | ≤ 44.4 ps (hand-off ≤ 34.4 ps) | 32.8 ps | 32.8 ps | ≤ 40 ps (hand-off ≤ 30 ps) | 21.0 ps | 21.0 ps |
+| Clock slew at TT | ≤ 60 ps | 38.1 ps | 38.1 ps | ≤ 60 ps | 26.5 ps | 26.5 ps |
+| Static IR drop | ≤ 3% | 1.45% | 1.42% | ≤ 3% (memories at 4.45 and 1.67 mW) | 1.97% | 1.93% |
+| DRC, routing rules, LVS | none beyond a stock block's | 0 | 0 | same | 0 | 0 |
+| Power on the workload at TT | (estimate) | 67.95 mW | 66.95 mW | (estimate) | 75.64 mW | 74.67 mW |
 | Cycles per pass (B = 144, R = 1) | ≤ 2,090 | 2,059.9 | 2,059.9 | ≤ 2,090 | 2,059.9 | 2,059.9 |
-| Bench, gate-level simulation | all pass | 14 of 14, 20 of 20 | 14 of 14, 20 of 20 | all pass | 14 of 14, 20 of 20 | @L_BENCH@ |
-| Coverage, lines and branches | ≥ 90% | 99.57%, 99.53% | 99.57%, 99.53% | ≥ 90% | 99.57%, 99.53% | @L_COV@ |
-| Mutants caught, all and control | ≥ 85%, ≥ 70% | 96.7%, 100% | 90%, 90% | ≥ 85%, ≥ 70% | 96.7%, 95% (90%, 85% by the own bench alone) | @L_MUT@ |
+| Bench, gate-level simulation | all pass | 14 of 14, 20 of 20 | 14 of 14, 20 of 20 | all pass | 14 of 14, 20 of 20 | 14 of 14, 20 of 20 |
+| Coverage, lines and branches | ≥ 90% | 99.57%, 99.53% | 99.57%, 99.53% | ≥ 90% | 99.57%, 99.53% | 99.57%, 99.53% |
+| Mutants caught, all and control | ≥ 85%, ≥ 70% | 96.7%, 100% | 90%, 90% | ≥ 85%, ≥ 70% | 96.7%, 95% (90%, 85% by the own bench alone) | 96.7%, 95% (with the clock gate rule bench) |
 | Die area (goal) | ≤ 24,750 µm² | 24,748 µm² | 24,748 µm² | ≤ 24,750 µm² | 24,748 µm² | 24,748 µm² |
 | Synthesized cells | ≤ 104,000 (size check) | 65,182 | 65,182 | ≤ 104,000 | 65,182 | 65,182 |
 | Utilization | 54% | 54.1% | 54.1% | 54% | 54.2% | 54.2% |
