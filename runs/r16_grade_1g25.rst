@@ -115,3 +115,35 @@ was added.
 Own checks on the closed database: scan shift through all 16 chains (685
 bits), the four-state reset simulation, floorplan and pin order, Vt mix
 (SLVT 0.1%) and the clock tree passed.
+
+Leakage ECO and views
+---------------------
+
+The ECO took SLVT to LVT first and then LVT to RVT (``leak_swaps``). Of 38
+SLVT candidates, 6 went to LVT; the others lie on the paths that needed
+them. 44,205 LVT cells went to RVT::
+
+    SLVT to LVT, 38 candidates; kept 0 clock tree cells, 10 flops, 4 in the shift window
+    44210 cells swapped (SLVT to LVT 6, LVT to RVT 44205), at 101 s
+    eco standard cells 68752: SLVT 46 (0.1%) LVT 24489 (35.6%) RVT 44217 (64.3%)
+    eco leakage at TT: standard cells 0.0378 mW, macros 0.7734 mW (estimate)
+    SLACK COMPARE PASS: no worst slack is lower on build/sre_1g25_leak/7_leak.odb in func or shift mode at SS, TT, FF
+
+The views were written from the ECO's database. ``check-views`` passed in
+both modes, ``check-pins`` passed (``PIN COMPARE PASS: 440 pins of sre
+(111.78 BY 221.4) and the order of 438 signal pins match views/sre.lef and
+views/pin_order.txt``; the grade's LEF and pin order are byte-identical to
+the 1.125 GHz grade's), and the model correlation passed (``10236 arcs, none
+more than 0.5 ps optimistic``). The first sign-off run of
+``signoff/sre_1g25_leak.toml`` failed only ``rebuilt``, because
+``views/sre_1g25/`` did not exist yet. The views were committed (dd09c8f)
+and ``make GRADE=sre_1g25 signoff-leak SIGNOFF_ARGS=--record`` ended
+``SIGNOFF PASS sre_1g25_leak: 30 passed`` with ``rebuilt`` 16 of 16, setup
++19.2 ps, hold +12.4 ps, IR drop 1.93% and 74.67 mW.
+
+CI (``.ci/run`` in a clean clone with an empty ``HOME``) passed at 9568ba5
+in 15 minutes, with both grades through placement side by side.
+
+Not done here: the clean two-grade ``make signoff`` from a fresh clone, and
+``signoff run --release``. R16 is not a clean build, because its clock tree
+stage was taken from the trial and its make was restarted once.
