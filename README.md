@@ -194,7 +194,11 @@ bench cases from the reference model.
 
 - Release 1.2 is not made: the clean two-grade `make signoff` and the four
   release runs have not run (section above).
-- @R17OPEN@
+- R17 rebuilt the 1.125 GHz grade with R14's netlist, DEF, SPEF, picture
+  and figures, but its databases equal R14's by hash only through the
+  clock tree. From global routing on they hold the same design in another
+  internal order, and we have not found the cause
+  (`runs/r17_grade_regression.rst`).
 - The 1.25 GHz grade's sample port sets its worst setup path (`res_ready`
   into `message_busy`, +19.2 ps at SS in R16), which the flow's own stage
   report reads above +31.9 ps; we have not traced the difference.
