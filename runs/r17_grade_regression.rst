@@ -41,3 +41,25 @@ at 6 threads.
 
 So the 1.125 GHz grade's design is unchanged by the grade's scripts, while
 the hash comparison asked for holds only up to the clock tree.
+
+Sign-off
+--------
+
+``make GRADE=sre signoff-grade`` (without ``--record``, so that ``record``
+compares with R14's figures) ended with status 0:
+
+- ``SIGNOFF PASS sre: 29 passed``, ``record`` matching R14's figures.
+- The own checks passed: scan shift through 16 chains, reset, floorplan
+  and pin order, Vt mix, clock tree (339.4 ps and 61.4 ps, limits 444 and
+  89 ps).
+- The leakage ECO ran on the swap setting, and its netlist, DEF and swap
+  list equal R14's (49,711 swaps, 72.6% RVT). ``SLACK COMPARE PASS``.
+- The views, written with the models' new limits and supply pins, equal the
+  committed ``views/``. ``check-views``, ``check-pins`` and the model
+  correlation passed.
+- ``SIGNOFF PASS sre_leak: 31 passed``, with ``rebuilt`` 16 of 16, the
+  clock gate rule bench now counted (mutants 96.7% and 100%), and
+  ``record`` matching R14's figures (setup +40.7 ps, hold +11.6 ps,
+  66.95 mW, IR drop 1.42%).
+
+No class fails in this grade, so nothing was changed for it.

@@ -44,7 +44,14 @@ build from it.
   (64.3% RVT) and lost no worst slack at any corner in either mode. The own checks passed (scan shift, reset,
   floorplan and pin order, Vt mix before and after the ECO, clock tree,
   slack comparison, views, pin comparison, model correlation).
-- **1.125 GHz grade on the edited scripts: R17.** @R17STATUS@
+- **1.125 GHz grade on the edited scripts: R17.** R17 rebuilt the grade from an empty build
+  folder on the scripts that carry the grade parameter (stage inputs of
+  9568ba5) and ended **SIGNOFF PASS** on `sre` (29 passed) and `sre_leak`
+  (31 passed, `rebuilt` 16 of 16 against the views rewritten with the
+  models' limits and supply pins), with `record` matching R14's figures and
+  every own check passing. Its netlist, DEF, SPEF and picture equal R14's,
+  and its database hashes equal R14's through the clock tree
+  (`runs/r17_grade_regression.rst`).
 - **Release 1.2 is not made.** It needs the clean two-grade `make signoff
   SIGNOFF_ARGS=--record` from a fresh clone and `signoff run --release` on
   all four configurations (section below).
@@ -153,7 +160,8 @@ proves the placed netlist against the RTL (`size`, `equiv`, `rtl`), and runs
 `signoff run --early` on the globally placed database, and it tries the
 chain-end moves on every scan chain of the placed database
 (`make check-chain-end-moves`). `.ci/run` passed in a clean clone with an
-empty `HOME` at commit 9568ba5, with both grades, in 15 minutes.
+empty `HOME` at commits 9568ba5 and 2f081b9, with both grades, in 15 and
+19 minutes.
 
 `GRADE` selects the speed grade of every target below: `sre` (the default)
 or `sre_1g25`, whose databases lie in `build/sre_1g25/` and
