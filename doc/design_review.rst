@@ -222,10 +222,13 @@ once against its budgets, in the same way, before its flow was changed.
      - One table gives both SDCs the grade's period and budgets, and every
        flow setting of the grade is made in the grade's section of the flow
        settings. The 1.125 GHz stages rerun and must rebuild R14's databases.
-     - run R17, which rebuilt the 1.125 GHz grade on these scripts: its
-       databases equal R14's through the clock tree, and from global routing
-       on hold the same design in another internal order, with R14's netlist,
-       DEF, SPEF and figures; the clean release run compares them again
+     - runs R17 and R18, which rebuilt the 1.125 GHz grade on these
+       scripts: their databases equal R14's through the clock tree, and
+       their netlist, DEF, SPEF, picture and figures equal R14's. From
+       global routing on, the database's internal order differs from run to
+       run with the same scripts (R17 and R18), while the DEF and route
+       guides written from it are identical, so the hashes are compared
+       only through the clock tree
    * - DR-17
      - The leakage ECO swaps only LVT to RVT, so SLVT cells are never swapped
        back. The accumulate loops (+49 to +100 ps at 800 ps in LVT) and the

@@ -11,7 +11,7 @@ The block comes in two speed grades with the same function, outline, pins,
 pin order and macro name: ``sre`` at 1.125 GHz, whose views are in
 ``views/``, and ``sre_1g25`` at 1.25 GHz, whose views are in
 ``views/sre_1g25/``. The grade's LEF and pin order are byte-identical to the
-1.125 GHz grade's in run R16, and ``make check-pins`` holds every built
+1.125 GHz grade's in runs R16 and R18, and ``make check-pins`` holds every built
 abstract to them, so the top swaps one grade for the other by its views
 alone. Its timing models, SDCs and power differ. Figures below are the
 1.125 GHz grade's unless the 1.25 GHz grade is named.
@@ -81,7 +81,8 @@ a two-flop synchronizer or is a qualified bus. In shift mode both clock pins
 carry the tester's 100 MHz clock and ``scan_en`` is 1. The tree inside the
 block is balanced to its registers' mean arrival, about 285 ps at SS and
 167 ps at FF on ``clk`` and 166 ps and 96 ps on ``csr_clk`` (views of run
-R13), and about 282 ps at SS on ``clk`` in the 1.25 GHz grade (run R16).
+R13), and about 282 ps at SS on ``clk`` in the 1.25 GHz grade (runs R16 and
+R18).
 The top balances its own tree to these insertion delays, which the timing
 models carry. The 1.25 GHz grade gives the front end 360 ps into the sample
 port and 320 ps out of the result bus, 45% and 40% of its period.

@@ -21,7 +21,7 @@ six memories, the upper levels of the clock tree and the pins; supply straps
 are left out. R8's (`runs/layout_units_r8.png`) is read against the data
 flow in `runs/r09_clean_rebuild.rst`. R14 places the same database as R10,
 R12 and R13, and its picture is byte-identical to R13's. The 1.25 GHz
-grade's routed block of run R16 is `runs/layout_final_1g25.png`, with the
+grade's routed block of run R18 is `runs/layout_final_1g25.png`, with the
 same floorplan and unit placement.
 
 ## Status
@@ -29,57 +29,54 @@ same floorplan and unit placement.
 The RTL is frozen at commit 12ec628 (specification, RTL freeze). Both grades
 build from it.
 
-- **1.125 GHz grade (`sre`), signed off: R14, release 1.1.** R14's clean
-  `make signoff SIGNOFF_ARGS=--record` at ae66ef7 ended **SIGNOFF PASS** on
-  the closed database (28 passed) and on the leakage ECO's (30 passed), with
-  every own check passing (`runs/r14_clean_release.rst`).
-- **1.25 GHz grade (`sre_1g25`), closed in R16, not yet released.** R16
-  (`runs/r16_grade_1g25.rst`) built the grade in the working checkout, with
-  the stage inputs of commit 9568ba5, beside R17. The closed database ended
-  **SIGNOFF PASS** (28 passed) with every hand-off margin, and the leakage
-  ECO's database **SIGNOFF PASS** (30 passed), its `rebuilt` check matching
-  the committed views in `views/sre_1g25/` (16 of 16) after a second
-  sign-off run of the ECO database (the first had no committed views to
-  compare). The ECO took 6 SLVT cells to LVT and 44,205 LVT cells to RVT
-  (64.3% RVT) and lost no worst slack at any corner in either mode. The own checks passed (scan shift, reset,
-  floorplan and pin order, Vt mix before and after the ECO, clock tree,
-  slack comparison, views, pin comparison, model correlation).
-- **1.125 GHz grade on the edited scripts: R17.** R17 rebuilt the grade from an empty build
-  folder on the scripts that carry the grade parameter (stage inputs of
-  9568ba5) and ended **SIGNOFF PASS** on `sre` (29 passed) and `sre_leak`
-  (31 passed, `rebuilt` 16 of 16 against the views rewritten with the
-  models' limits and supply pins), with `record` matching R14's figures and
-  every own check passing. Its netlist, DEF, SPEF and picture equal R14's,
-  and its database hashes equal R14's through the clock tree
+- **Release 1.2, both grades signed off: run R18.** R18
+  (`runs/r18_release_1_2.rst`) was one clean `make signoff
+  SIGNOFF_ARGS=--record` of both grades side by side, in a fresh clone at
+  ed97132 with an empty build folder and `HOME` (3 h 49 min). It ended
+  **SIGNOFF PASS** on `sre` (28 passed), `sre_leak` (30, `rebuilt` 16 of
+  16) and `sre_1g25` (28), with every own check of both grades passing.
+  `sre_1g25_leak` failed only `rebuilt`, because the grade's models and
+  SDCs committed from R16 no longer matched: R16's clock tree came from an
+  earlier trial, and R18's differs from it by 0.1 µm of wire. R18's views of
+  the grade were committed (441a2e1), and at that commit `signoff run
+  --release` ended **SIGNOFF PASS** on all four configurations (section
+  below).
+- **1.125 GHz grade (`sre`).** R18 rebuilt R14's netlist, DEF, SPEF, layout
+  picture, leakage ECO and every recorded figure; `runs/signoff.csv` did not
+  change. R17 had done the same on the grade's scripts
   (`runs/r17_grade_regression.rst`).
-- **Release 1.2 is not made.** It needs the clean two-grade `make signoff
-  SIGNOFF_ARGS=--record` from a fresh clone and `signoff run --release` on
-  all four configurations (section below).
+- **1.25 GHz grade (`sre_1g25`).** First closed in R16
+  (`runs/r16_grade_1g25.rst`); the figures below are R18's. Every hand-off
+  margin is met: setup +19.5 ps at SS, hold +12.3 ps at FF, port skew
+  24.3 ps. The leakage ECO took 6 SLVT cells to LVT and 44,326 LVT cells to
+  RVT (64.5% RVT) and lost no worst slack at any corner in either mode.
 
-| Target | Limit, 1.125 GHz | `sre` closed (R14) | `sre` after ECO (R14) | Limit, 1.25 GHz | `sre_1g25` closed (R16) | `sre_1g25` after ECO (R16) |
+| Target | Limit, 1.125 GHz | `sre` closed (R18 = R14) | `sre` after ECO (R18 = R14) | Limit, 1.25 GHz | `sre_1g25` closed (R18) | `sre_1g25` after ECO (R18) |
 | --- | --- | --- | --- | --- | --- | --- |
-| Setup at SS, extracted | ≥ 0 at 888.8 ps (hand-off ≥ 10 ps) | +39.6 ps | +40.7 ps | ≥ 0 at 800 ps (hand-off ≥ 10 ps) | +19.2 ps | +19.2 ps |
-| Hold, both modes, all corners | ≥ 0 (hand-off ≥ 10 ps) | +11.6 ps (FF) | +11.6 ps (FF) | ≥ 0 (hand-off ≥ 10 ps) | +12.4 ps (FF) | +12.4 ps (FF) |
+| Setup at SS, extracted | ≥ 0 at 888.8 ps (hand-off ≥ 10 ps) | +39.6 ps | +40.7 ps | ≥ 0 at 800 ps (hand-off ≥ 10 ps) | +19.5 ps | +19.6 ps |
+| Hold, both modes, all corners | ≥ 0 (hand-off ≥ 10 ps) | +11.6 ps (FF) | +11.6 ps (FF) | ≥ 0 (hand-off ≥ 10 ps) | +12.3 ps (FF) | +12.4 ps (FF) |
 | Sample port in, result bus out | 400 ps, 355 ps | met | met | 360 ps, 320 ps | met | met |
-| Port skew at the clk port registers | ≤ 44.4 ps (hand-off ≤ 34.4 ps) | 32.8 ps | 32.8 ps | ≤ 40 ps (hand-off ≤ 30 ps) | 21.0 ps | 21.0 ps |
-| Clock slew at TT | ≤ 60 ps | 38.1 ps | 38.1 ps | ≤ 60 ps | 26.5 ps | 26.5 ps |
+| Port skew at the clk port registers | ≤ 44.4 ps (hand-off ≤ 34.4 ps) | 32.8 ps | 32.8 ps | ≤ 40 ps (hand-off ≤ 30 ps) | 24.3 ps | 24.3 ps |
+| Clock slew at TT | ≤ 60 ps | 38.1 ps | 38.1 ps | ≤ 60 ps | 26.4 ps | 26.4 ps |
 | Static IR drop | ≤ 3% | 1.45% | 1.42% | ≤ 3% (memories at 4.45 and 1.67 mW) | 1.97% | 1.93% |
 | DRC, routing rules, LVS | none beyond a stock block's | 0 | 0 | same | 0 | 0 |
-| Power on the workload at TT | (estimate) | 67.95 mW | 66.95 mW | (estimate) | 75.64 mW | 74.67 mW |
+| Power on the workload at TT | (estimate) | 67.95 mW | 66.95 mW | (estimate) | 75.63 mW | 74.67 mW |
 | Cycles per pass (B = 144, R = 1) | ≤ 2,090 | 2,059.9 | 2,059.9 | ≤ 2,090 | 2,059.9 | 2,059.9 |
 | Bench, gate-level simulation | all pass | 14 of 14, 20 of 20 | 14 of 14, 20 of 20 | all pass | 14 of 14, 20 of 20 | 14 of 14, 20 of 20 |
 | Coverage, lines and branches | ≥ 90% | 99.57%, 99.53% | 99.57%, 99.53% | ≥ 90% | 99.57%, 99.53% | 99.57%, 99.53% |
-| Mutants caught, all and control | ≥ 85%, ≥ 70% | 96.7%, 100% | 90%, 90% | ≥ 85%, ≥ 70% | 96.7%, 95% (90%, 85% by the own bench alone) | 96.7%, 95% (with the clock gate rule bench) |
+| Mutants caught, all and control | ≥ 85%, ≥ 70% | 96.7%, 100% | 100%, 100% (with the clock gate rule bench) | ≥ 85%, ≥ 70% | 96.7%, 95% (90%, 85% by the own bench alone) | 100%, 95% (with the clock gate rule bench) |
 | Die area (goal) | ≤ 24,750 µm² | 24,748 µm² | 24,748 µm² | ≤ 24,750 µm² | 24,748 µm² | 24,748 µm² |
 | Synthesized cells | ≤ 104,000 (size check) | 65,182 | 65,182 | ≤ 104,000 | 65,182 | 65,182 |
 | Utilization | 54% | 54.1% | 54.1% | 54% | 54.2% | 54.2% |
-| Clock insertion and skew at the registers (own check) | ≤ 444 ps, ≤ 89 ps | 339.4 ps, 61.4 ps | tree unchanged | ≤ 400 ps, ≤ 80 ps | 325.1 ps, 50.4 ps | tree unchanged |
-| SLVT / RVT share (own check) | ≤ 25% / ≥ 30% after the ECO | 0.1% / 0.0% | 0.1% / 72.6% | ≤ 25% / ≥ 30% after the ECO | 0.1% / 0.0% | 0.1% / 64.3% |
+| Clock insertion and skew at the registers (own check) | ≤ 444 ps, ≤ 89 ps | 339.4 ps, 61.4 ps | tree unchanged | ≤ 400 ps, ≤ 80 ps | 327.2 ps, 52.1 ps | tree unchanged |
+| SLVT / RVT share (own check) | ≤ 25% / ≥ 30% after the ECO | 0.1% / 0.0% | 0.1% / 72.6% | ≤ 25% / ≥ 30% after the ECO | 0.1% / 0.0% | 0.1% / 64.5% |
 | Pins against the 1.125 GHz abstract (own check) | equal | -- | equal | equal | -- | equal (440 pins) |
 | Timing models against flat timing (own check) | none optimistic by > 0.5 ps | -- | 10,236 arcs, 1.0 ps pessimistic | same | -- | 10,236 arcs, none more than 0.5 ps optimistic |
 
-The 1.125 GHz figures are from R14 (`runs/r14_clean_release.rst`), a clean
-`make signoff` at commit ae66ef7, and the 1.25 GHz figures from R16. Paths
+All figures are from R18 (`runs/r18_release_1_2.rst`), the clean two-grade
+`make signoff` at commit ed97132; the 1.125 GHz grade's equal R14's
+(`runs/r14_clean_release.rst`), and the mutant figures after its ECO now
+count the clock gate rule bench (R14, without it: 90% and 90%). Paths
 through the memories and their power are estimates, because their views are
 typical only. Each own check is seen to fail on a bad input (`make
 check-bad-inputs`, `runs/r06_own_checks.rst`, `runs/r13_release_1_1.rst`,
@@ -89,12 +86,28 @@ and the 1.125 GHz grade's views in `views/` were rewritten with them.
 
 ## Release 1.2
 
-Not made yet. Release 1.2 is to carry both grades, with the models' limits
-and supply pins, from one clean `make signoff SIGNOFF_ARGS=--record` in a
-fresh clone with an empty build folder and `HOME` (both grades side by side,
-`sre` at 8 threads and `sre_1g25` at 6, the detailed router taking turns),
-followed by `signoff run --release` on `sre`, `sre_leak`, `sre_1g25` and
-`sre_1g25_leak`. Neither has run.
+Release 1.2 is commit 441a2e1: the frozen RTL of 12ec628, the flow of
+ed97132, and the databases and views of both speed grades from run R18, the
+clean two-grade `make signoff SIGNOFF_ARGS=--record` (`runs/r18_release_1_2.rst`).
+It adds the 1.25 GHz grade `sre_1g25` on release 1.1's outline, pins and pin
+order, and corrects the models of both grades, which now carry
+`max_transition` and `max_capacitance` at their pins and the supplies as
+`pg_pin` with the corner's `voltage_map` (`doc/integration.rst`). The
+1.125 GHz grade's netlist, DEF, SPEF, leakage ECO and figures are R14's,
+those of release 1.1.
+
+At that commit, on R18's build folder, `signoff run --release` ended:
+
+    SIGNOFF PASS sre: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sre_1g25: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sre_leak: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS sre_1g25_leak: 31 passed; not applicable: antenna, levels, faults
+
+with `record` matching `runs/signoff.csv` (18 of 18 in each) and, in the
+two leakage configurations, `rebuilt` matching the committed views of each
+grade (16 of 16). The two closed
+configurations ran first and the two leakage ones after them, each with its
+own `--out`, because four such runs at once held 41 of the machine's 47 GB.
 
 ## Release 1.1
 
@@ -160,8 +173,8 @@ proves the placed netlist against the RTL (`size`, `equiv`, `rtl`), and runs
 `signoff run --early` on the globally placed database, and it tries the
 chain-end moves on every scan chain of the placed database
 (`make check-chain-end-moves`). `.ci/run` passed in a clean clone with an
-empty `HOME` at commits 9568ba5 and 2f081b9, with both grades, in 15 and
-19 minutes.
+empty `HOME` at commits 9568ba5, 2f081b9 and d4d01bd, with both grades,
+in 15, 19 and 22 minutes (the last beside R18's routes).
 
 `GRADE` selects the speed grade of every target below: `sre` (the default)
 or `sre_1g25`, whose databases lie in `build/sre_1g25/` and
@@ -193,23 +206,39 @@ not part of `make signoff`.
 `SIGNOFF_ARGS=--record` records the sign-off figures in `runs/signoff.csv`.
 A stage reruns when the content of any file that its script reads changes
 (`scripts/stage_inputs.py`). R14's one-grade `make signoff` took 1 h 59 min
-on eight threads, half of it in detailed routing and the ECO stage.
+on eight threads, half of it in detailed routing and the ECO stage; R18's
+two-grade run took 3 h 49 min, the second grade's route waiting 50 min for
+the lock.
 `scripts/grade_paths.tcl` sums up a database's setup paths by class. `make check-bad-inputs` shows each own
 check failing on a bad input. `python3 model/make_cases.py` rewrites the
 bench cases from the reference model.
 
 ## Open items
 
-- Release 1.2 is not made: the clean two-grade `make signoff` and the four
-  release runs have not run (section above).
-- R17 rebuilt the 1.125 GHz grade with R14's netlist, DEF, SPEF, picture
-  and figures, but its databases equal R14's by hash only through the
-  clock tree. From global routing on they hold the same design in another
-  internal order, and we have not found the cause
-  (`runs/r17_grade_regression.rst`).
-- The 1.25 GHz grade's sample port sets its worst setup path (`res_ready`
-  into `message_busy`, +19.2 ps at SS in R16), which the flow's own stage
-  report reads above +31.9 ps; we have not traced the difference.
+- In R18's clean run, `sre_1g25_leak` failed `rebuilt` against the views
+  committed from R16, because R16's clock tree had been taken from a trial
+  whose result R18 did not repeat (0.1 µm of wire after legalization; what
+  differed lies outside the stage's stamp and was not found). The clock tree
+  stage run again on R18's placed database repeats R18's byte for byte.
+  The views committed since are R18's, and the release runs judge them.
+- The databases' hashes repeat only through the clock tree. R14, R17 and
+  R18 built the 1.125 GHz grade's global route from the same clock tree
+  database and gave three different hashes, while the DEF and route guides
+  written from R17's and R18's are byte-identical and every later netlist,
+  DEF, SPEF and figure is R14's. The global route stage orders some of the
+  database's internal data differently from run to run; we have not found
+  which step. So DR-16's hash comparison holds up to the clock tree, and
+  the later stages are compared by their written views
+  (`runs/r17_grade_regression.rst`, `runs/r18_release_1_2.rst`).
+- The flow's route, ECO and finish stages source the SDC before they read
+  the extracted parasitics, so the register from whose clock arrival the
+  port budgets count is chosen without wire parasitics. In the 1.25 GHz
+  grade (R16) the flow's choice is clocked 12.7 ps before sign-off's, so the
+  flow reads the sample port's setup 12.7 ps better and its hold 8.3 ps
+  worse than sign-off does, and the ECO repaired port paths against that
+  reference (`runs/port_reference_r16.rst`). Sourcing the SDC again after
+  the parasitics would change both grades' databases, so release 1.2 is
+  built without that change.
 - At the grade's clock the bench leaves one more control mutant alive
   (survivor 90, `abort_ack` stuck at 0 in `rtl/sre_ctrl.sv`): 85% by the
   own bench alone, above the 70% bar. The bench is locked for the grade's
@@ -218,8 +247,8 @@ bench cases from the reference model.
   on a database that fails setup it lets swapped paths fall to that worst
   (seen at 800 ps on R14's database, `runs/leak_slvt_trial.rst`). Both
   closed databases meet setup, so it does not bind them. The SLVT step took
-  6 of 38 candidates in R16, because the others lie on the paths that
-  needed them.
+  6 of 38 candidates in R16 (6 again in R18), because the others lie on
+  the paths that needed them.
 - The two grades' routes cannot run at once on this 48 GB machine (22 GB
   each), so `make signoff` serializes them with a lock, and the clean
   two-grade run takes longer than either grade alone.
@@ -232,7 +261,7 @@ bench cases from the reference model.
 - The capture branch is clocked late: its registers set the worst port
   register (32.8 ps after the mean at SS in R14), and its gate and tree
   levels are the cause; the 1.125 GHz hand-off margin is met by 1.6 ps. In
-  R16 the worst port register lies 21.0 ps from the mean.
+  R18 the 1.25 GHz grade's worst port register lies 24.3 ps from the mean.
 - The engines placed one north and three south of the lag unit, where the
   plan asked for two and two; each sits against the lag bus, so this was
   left as the placer chose.
