@@ -165,3 +165,17 @@ runs were started again after the closed ones.
 
 CI (``.ci/run`` in a clean clone with an empty ``HOME``) passed at d4d01bd,
 whose stage inputs are R18's, in 1,297 s, beside R18's routes.
+
+Second pass (R18b)
+------------------
+
+``make signoff`` (``record`` compared, not written) ran once more on R18's
+build folder at commit 1b6e902, whose committed views are R18's, with an
+empty ``HOME``. No stage ran again: every content stamp matched. It ended
+with status 0 in 35 min: ``SIGNOFF PASS`` on ``sre`` (29), ``sre_1g25``
+(29), ``sre_leak`` (31) and ``sre_1g25_leak`` (31), ``record`` 18 of 18 and
+``rebuilt`` 16 of 16 where listed, and every own check of both grades
+passed again (scan shift, reset, floorplan, Vt mix before and after the
+ECO, clock tree, views, pin comparison, model correlation, slack
+comparison). R18b is not a clean build: it judges R18's databases with the
+views committed from them.

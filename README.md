@@ -108,6 +108,9 @@ two leakage configurations, `rebuilt` matching the committed views of each
 grade (16 of 16). The two closed
 configurations ran first and the two leakage ones after them, each with its
 own `--out`, because four such runs at once held 41 of the machine's 47 GB.
+Then `make signoff` ran again on R18's build folder at 1b6e902 (R18b): no
+stage reran, and it ended with status 0, SIGNOFF PASS on all four
+configurations and every own check passing.
 
 ## Release 1.1
 
@@ -221,6 +224,10 @@ bench cases from the reference model.
   differed lies outside the stage's stamp and was not found). The clock tree
   stage run again on R18's placed database repeats R18's byte for byte.
   The views committed since are R18's, and the release runs judge them.
+  So no single clean `make signoff` has yet ended with status 0 on both
+  grades: R18 is clean but ended with that one failed check, and its second
+  pass (R18b, Release 1.2 above) ran on R18's build folder. A clean run at a commit
+  whose committed views are R18's is still to be made.
 - The databases' hashes repeat only through the clock tree. R14, R17 and
   R18 built the 1.125 GHz grade's global route from the same clock tree
   database and gave three different hashes, while the DEF and route guides
