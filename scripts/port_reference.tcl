@@ -1,6 +1,6 @@
 # PORT BUDGET REFERENCE: FLOW ORDER AGAINST SIGN-OFF ORDER
 # The SDC counts the port budgets from the register nearest the clock's mean
-# arrival (at_mean_arrival of the sign-off command's SDC helpers), chosen when
+# arrival (at_mean_arrival of the sign-off command's SDC procedures), chosen when
 # the SDC is sourced. This probe times a routed database at SS and FF in one
 # of two orders and prints the chosen register, the mean arrival at each
 # corner, and the worst setup (SS) and hold (FF) slack of the core clock's
