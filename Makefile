@@ -87,11 +87,14 @@ $(BUILD)/3_place.odb: $(STAMPS)/place
 place: $(BUILD)/3_place.odb
 
 # CLOCK TREE
-$(STAMPS)/cts: $(BUILD)/3_place.odb $(call stage_inputs,flow/stages/cts.tcl) FORCE
+$(STAMPS)/cts: $(BUILD)/3_place.odb $(call stage_inputs,flow/stages/cts.tcl) $(call stage_inputs,flow/stages/cts_mirror.tcl) FORCE
 	$(stamp)
 
+# The tree is built in one session and mirrored in a second, which reads the
+# tree's saved database (flow/stages/cts_mirror.tcl says why).
 $(BUILD)/4_cts.odb: $(STAMPS)/cts
-	$(call run_stage,4_cts,$(OPENROAD) flow/stages/cts.tcl)
+	$(call run_stage,4_1_cts,$(OPENROAD) flow/stages/cts.tcl)
+	$(call run_stage,4_cts,$(OPENROAD) flow/stages/cts_mirror.tcl)
 
 cts: $(BUILD)/4_cts.odb
 

@@ -17,36 +17,36 @@ sre,timed_endpoints,27900
 sre,wire_length_um,312405
 sre_1g25,bench_search_cycles,78278
 sre_1g25,bench_search_passes,38
-sre_1g25,cell_area_um2,8722.76
+sre_1g25,cell_area_um2,8723.17
 sre_1g25,core_area_um2,24033.1
 sre_1g25,cycles_per_pass,2059.95
 sre_1g25,die_area_um2,24748.1
 sre_1g25,excepted_endpoints,1096
 sre_1g25,exceptions,12
-sre_1g25,hold_slack_ns,0.012286
+sre_1g25,hold_slack_ns,0.012356
 sre_1g25,max_delays_ns,0.8
 sre_1g25,period_ns,0.8
-sre_1g25,power_mw,75.6323
-sre_1g25,setup_slack_ns,0.019549
+sre_1g25,power_mw,75.6353
+sre_1g25,setup_slack_ns,0.019233
 sre_1g25,synth_cells,65182
 sre_1g25,timed_endpoints,27900
-sre_1g25,wire_length_um,312100
+sre_1g25,wire_length_um,312091
 sre_1g25_leak,bench_search_cycles,78278
 sre_1g25_leak,bench_search_passes,38
-sre_1g25_leak,cell_area_um2,8722.76
+sre_1g25_leak,cell_area_um2,8723.17
 sre_1g25_leak,core_area_um2,24033.1
 sre_1g25_leak,cycles_per_pass,2059.95
 sre_1g25_leak,die_area_um2,24748.1
 sre_1g25_leak,excepted_endpoints,1096
 sre_1g25_leak,exceptions,12
-sre_1g25_leak,hold_slack_ns,0.01241
+sre_1g25_leak,hold_slack_ns,0.012356
 sre_1g25_leak,max_delays_ns,0.8
 sre_1g25_leak,period_ns,0.8
-sre_1g25_leak,power_mw,74.6664
-sre_1g25_leak,setup_slack_ns,0.019557
+sre_1g25_leak,power_mw,74.6731
+sre_1g25_leak,setup_slack_ns,0.01924
 sre_1g25_leak,synth_cells,65182
 sre_1g25_leak,timed_endpoints,27900
-sre_1g25_leak,wire_length_um,312100
+sre_1g25_leak,wire_length_um,312091
 sre_leak,bench_search_cycles,78276
 sre_leak,bench_search_passes,38
 sre_leak,cell_area_um2,8694.56

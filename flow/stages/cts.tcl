@@ -35,12 +35,7 @@ unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin_ps -verbose
 
 # DETAILED PLACEMENT
+# The legalized tree is saved here, and the mirroring step runs on it in a
+# session of its own (flow/stages/cts_mirror.tcl): see that script.
 detailed_placement
-optimize_mirroring
-check_placement -verbose
-global_connect
-
-estimate_parasitics -placement
-report_clock_tree 4_cts_tree
-report_stage 4_cts
-save_stage 4_cts
+save_stage 4_1_cts
