@@ -228,7 +228,9 @@ once against its budgets, in the same way, before its flow was changed.
        global routing on, the database's internal order differs from run to
        run with the same scripts (R17 and R18), while the DEF and route
        guides written from it are identical, so the hashes are compared
-       only through the clock tree
+       only through the clock tree; run R19, whose 1.125 GHz databases
+       equal R14's at every stage, and whose clock tree stage, run again
+       with the mirroring in a session of its own, wrote R14's tree
    * - DR-17
      - The leakage ECO swaps only LVT to RVT, so SLVT cells are never swapped
        back. The accumulate loops (+49 to +100 ps at 800 ps in LVT) and the

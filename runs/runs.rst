@@ -58,6 +58,9 @@ R18 ed97132     placement   +27.0    0        --        --       --  --       1.
 R18 ed97132     det. route  +32.4    0        --        --       0   --       0 router violations
 R18 ed97132     ECO         +31.8    0        --        --       0   --       6 hold buffers
 R18 ed97132     sign-off    +19.5    0        +12.3     --       0   8,723    1.25 GHz grade, all checks pass (record R18)
+R19 ca6de07     sign-off    +39.6    0        +11.6     --       0   8,695    clean two-grade build, equal to R14 (record R19)
+R19 ca6de07     clock tree  +30.0    0        +12.5     --       --  --       1.25 GHz grade, R16's tree (other mirroring result)
+R19 ca6de07     sign-off    +19.2    0        +12.4     --       0   8,723    1.25 GHz grade, equal to R16, leak rebuilt fails
 === =========== =========== ======== ======== ========= ======== === ======== ========================================
 
 Records: ``r01_engine_count.rst``, ``r02_abc_script.rst``,
@@ -66,9 +69,10 @@ Records: ``r01_engine_count.rst``, ``r02_abc_script.rst``,
 ``r09_clean_rebuild.rst``, ``r10_margins.rst``, ``r11_leakage_eco.rst``,
 ``r12_closure.rst``, ``r13_release_1_1.rst``, ``r14_clean_release.rst``,
 ``r15_views_top_trial.rst``, ``r16_grade_1g25.rst``,
-``r17_grade_regression.rst``, ``r18_release_1_2.rst``; the probe
+``r17_grade_regression.rst``, ``r18_release_1_2.rst``,
+``r19_mirroring.rst``; the probe
 ``port_reference_r16.rst`` reads R16's database. Before R16, ``grade_1g25_paths.rst`` times R14's
 databases at 800 ps, and ``leak_slvt_trial.rst`` tries the leakage ECO's SLVT
-step on R14's database. The R16 rows and R18's 1.25 GHz rows are at 800 ps.
+step on R14's database. The R16 rows and the 1.25 GHz rows of R18 and R19 are at 800 ps.
 In the sign-off rows the hold column is the worst of both modes and all
 corners, and \* marks 21,563 judged DRC markers and 2 router markers.

@@ -21,8 +21,8 @@ six memories, the upper levels of the clock tree and the pins; supply straps
 are left out. R8's (`runs/layout_units_r8.png`) is read against the data
 flow in `runs/r09_clean_rebuild.rst`. R14 places the same database as R10,
 R12 and R13, and its picture is byte-identical to R13's. The 1.25 GHz
-grade's routed block of run R18 is `runs/layout_final_1g25.png`, with the
-same floorplan and unit placement.
+grade's routed block of run R19 (equal to R16's) is
+`runs/layout_final_1g25.png`, with the same floorplan and unit placement.
 
 ## Status
 
@@ -31,36 +31,51 @@ build from it.
 
 - **Release 1.2, both grades signed off: run R18.** R18
   (`runs/r18_release_1_2.rst`) was one clean `make signoff
-  SIGNOFF_ARGS=--record` of both grades side by side, in a fresh clone at
-  ed97132 with an empty build folder and `HOME` (3 h 49 min). It ended
-  **SIGNOFF PASS** on `sre` (28 passed), `sre_leak` (30, `rebuilt` 16 of
-  16) and `sre_1g25` (28), with every own check of both grades passing.
-  `sre_1g25_leak` failed only `rebuilt`, because the grade's models and
-  SDCs committed from R16 no longer matched: R16's clock tree came from an
-  earlier trial, and R18's differs from it by 0.1 µm of wire. R18's views of
+  SIGNOFF_ARGS=--record` of both grades at ed97132. It ended **SIGNOFF
+  PASS** on `sre`, `sre_leak` and `sre_1g25`; `sre_1g25_leak` failed only
+  `rebuilt`, against the grade's views committed from R16. R18's views of
   the grade were committed (441a2e1), and at that commit `signoff run
   --release` ended **SIGNOFF PASS** on all four configurations (section
   below).
-- **1.125 GHz grade (`sre`).** R18 rebuilt R14's netlist, DEF, SPEF, layout
-  picture, leakage ECO and every recorded figure; `runs/signoff.csv` did not
-  change. R17 had done the same on the grade's scripts
-  (`runs/r17_grade_regression.rst`).
+- **Run R19 and the clock tree fix.** R19 (`runs/r19_mirroring.rst`) was
+  the next clean `make signoff SIGNOFF_ARGS=--record`, in a fresh clone at
+  ca6de07 (3 h 12 min). It ended **SIGNOFF PASS** on `sre`, `sre_leak` and
+  `sre_1g25`, every own check of both grades passing, and `sre_1g25_leak`
+  failed only `rebuilt` once more, now against R18's views: the grade's
+  clock tree came out as R16's. The cause is the tree stage's
+  `optimize_mirroring`, whose result followed where the session's objects
+  lay in memory (two results from the same inputs). Since ff6d247 the step
+  runs in a session of its own on the saved tree, and it then writes R14's
+  tree of the 1.125 GHz grade and R16's of the 1.25 GHz grade byte for
+  byte. R19's databases equal R14's and R16's at every stage, and so do its
+  views and recorded figures, which are the ones committed since ff6d247.
+  On R19's build folder at that commit `make signoff` (R19b) reran only the
+  tree stage, which wrote the same databases, and ended with status 0 in
+  36 min: **SIGNOFF PASS** on all four configurations (`record` 18 of 18,
+  `rebuilt` 16 of 16 in both leakage configurations) and every own check
+  of both grades passing. A clean run at a commit with the fix has not been
+  made.
+- **1.125 GHz grade (`sre`).** R17, R18 and R19 rebuilt R14's netlist, DEF,
+  SPEF, layout picture, leakage ECO and every recorded figure;
+  `runs/signoff.csv` did not change for it.
 - **1.25 GHz grade (`sre_1g25`).** First closed in R16
-  (`runs/r16_grade_1g25.rst`); the figures below are R18's. Every hand-off
-  margin is met: setup +19.5 ps at SS, hold +12.3 ps at FF, port skew
-  24.3 ps. The leakage ECO took 6 SLVT cells to LVT and 44,326 LVT cells to
-  RVT (64.5% RVT) and lost no worst slack at any corner in either mode.
+  (`runs/r16_grade_1g25.rst`); the figures below are R19's, equal to R16's.
+  Every hand-off margin is met: setup +19.2 ps at SS, hold +12.4 ps at FF,
+  port skew 21.0 ps. The leakage ECO took 6 SLVT cells to LVT and 44,205
+  LVT cells to RVT (64.3% RVT) and lost no worst slack at any corner in
+  either mode. Release 1.2's views of the grade are R18's (setup +19.5 ps,
+  hold +12.3 ps, port skew 24.3 ps), from the other mirroring result.
 
-| Target | Limit, 1.125 GHz | `sre` closed (R18 = R14) | `sre` after ECO (R18 = R14) | Limit, 1.25 GHz | `sre_1g25` closed (R18) | `sre_1g25` after ECO (R18) |
+| Target | Limit, 1.125 GHz | `sre` closed (R19 = R14) | `sre` after ECO (R19 = R14) | Limit, 1.25 GHz | `sre_1g25` closed (R19 = R16) | `sre_1g25` after ECO (R19 = R16) |
 | --- | --- | --- | --- | --- | --- | --- |
-| Setup at SS, extracted | ≥ 0 at 888.8 ps (hand-off ≥ 10 ps) | +39.6 ps | +40.7 ps | ≥ 0 at 800 ps (hand-off ≥ 10 ps) | +19.5 ps | +19.6 ps |
-| Hold, both modes, all corners | ≥ 0 (hand-off ≥ 10 ps) | +11.6 ps (FF) | +11.6 ps (FF) | ≥ 0 (hand-off ≥ 10 ps) | +12.3 ps (FF) | +12.4 ps (FF) |
+| Setup at SS, extracted | ≥ 0 at 888.8 ps (hand-off ≥ 10 ps) | +39.6 ps | +40.7 ps | ≥ 0 at 800 ps (hand-off ≥ 10 ps) | +19.2 ps | +19.2 ps |
+| Hold, both modes, all corners | ≥ 0 (hand-off ≥ 10 ps) | +11.6 ps (FF) | +11.6 ps (FF) | ≥ 0 (hand-off ≥ 10 ps) | +12.4 ps (FF) | +12.4 ps (FF) |
 | Sample port in, result bus out | 400 ps, 355 ps | met | met | 360 ps, 320 ps | met | met |
-| Port skew at the clk port registers | ≤ 44.4 ps (hand-off ≤ 34.4 ps) | 32.8 ps | 32.8 ps | ≤ 40 ps (hand-off ≤ 30 ps) | 24.3 ps | 24.3 ps |
-| Clock slew at TT | ≤ 60 ps | 38.1 ps | 38.1 ps | ≤ 60 ps | 26.4 ps | 26.4 ps |
+| Port skew at the clk port registers | ≤ 44.4 ps (hand-off ≤ 34.4 ps) | 32.8 ps | 32.8 ps | ≤ 40 ps (hand-off ≤ 30 ps) | 21.0 ps | 21.0 ps |
+| Clock slew at TT | ≤ 60 ps | 38.1 ps | 38.1 ps | ≤ 60 ps | 26.5 ps | 26.5 ps |
 | Static IR drop | ≤ 3% | 1.45% | 1.42% | ≤ 3% (memories at 4.45 and 1.67 mW) | 1.97% | 1.93% |
 | DRC, routing rules, LVS | none beyond a stock block's | 0 | 0 | same | 0 | 0 |
-| Power on the workload at TT | (estimate) | 67.95 mW | 66.95 mW | (estimate) | 75.63 mW | 74.67 mW |
+| Power on the workload at TT | (estimate) | 67.95 mW | 66.95 mW | (estimate) | 75.64 mW | 74.67 mW |
 | Cycles per pass (B = 144, R = 1) | ≤ 2,090 | 2,059.9 | 2,059.9 | ≤ 2,090 | 2,059.9 | 2,059.9 |
 | Bench, gate-level simulation | all pass | 14 of 14, 20 of 20 | 14 of 14, 20 of 20 | all pass | 14 of 14, 20 of 20 | 14 of 14, 20 of 20 |
 | Coverage, lines and branches | ≥ 90% | 99.57%, 99.53% | 99.57%, 99.53% | ≥ 90% | 99.57%, 99.53% | 99.57%, 99.53% |
@@ -68,15 +83,16 @@ build from it.
 | Die area (goal) | ≤ 24,750 µm² | 24,748 µm² | 24,748 µm² | ≤ 24,750 µm² | 24,748 µm² | 24,748 µm² |
 | Synthesized cells | ≤ 104,000 (size check) | 65,182 | 65,182 | ≤ 104,000 | 65,182 | 65,182 |
 | Utilization | 54% | 54.1% | 54.1% | 54% | 54.2% | 54.2% |
-| Clock insertion and skew at the registers (own check) | ≤ 444 ps, ≤ 89 ps | 339.4 ps, 61.4 ps | tree unchanged | ≤ 400 ps, ≤ 80 ps | 327.2 ps, 52.1 ps | tree unchanged |
-| SLVT / RVT share (own check) | ≤ 25% / ≥ 30% after the ECO | 0.1% / 0.0% | 0.1% / 72.6% | ≤ 25% / ≥ 30% after the ECO | 0.1% / 0.0% | 0.1% / 64.5% |
+| Clock insertion and skew at the registers (own check) | ≤ 444 ps, ≤ 89 ps | 339.4 ps, 61.4 ps | tree unchanged | ≤ 400 ps, ≤ 80 ps | 325.1 ps, 50.4 ps | tree unchanged |
+| SLVT / RVT share (own check) | ≤ 25% / ≥ 30% after the ECO | 0.1% / 0.0% | 0.1% / 72.6% | ≤ 25% / ≥ 30% after the ECO | 0.1% / 0.0% | 0.1% / 64.3% |
 | Pins against the 1.125 GHz abstract (own check) | equal | -- | equal | equal | -- | equal (440 pins) |
 | Timing models against flat timing (own check) | none optimistic by > 0.5 ps | -- | 10,236 arcs, 1.0 ps pessimistic | same | -- | 10,236 arcs, none more than 0.5 ps optimistic |
 
-All figures are from R18 (`runs/r18_release_1_2.rst`), the clean two-grade
-`make signoff` at commit ed97132; the 1.125 GHz grade's equal R14's
-(`runs/r14_clean_release.rst`), and the mutant figures after its ECO now
-count the clock gate rule bench (R14, without it: 90% and 90%). Paths
+All figures are from R19 (`runs/r19_mirroring.rst`), the clean two-grade
+`make signoff` at commit ca6de07; the 1.125 GHz grade's equal R14's
+(`runs/r14_clean_release.rst`) and the 1.25 GHz grade's equal R16's. The
+mutant figures after the leakage ECO count the clock gate rule bench (R14's
+1.125 GHz figures without it: 90% and 90%). Paths
 through the memories and their power are estimates, because their views are
 typical only. Each own check is seen to fail on a bad input (`make
 check-bad-inputs`, `runs/r06_own_checks.rst`, `runs/r13_release_1_1.rst`,
@@ -111,6 +127,13 @@ own `--out`, because four such runs at once held 41 of the machine's 47 GB.
 Then `make signoff` ran again on R18's build folder at 1b6e902 (R18b): no
 stage reran, and it ended with status 0, SIGNOFF PASS on all four
 configurations and every own check passing.
+
+Release 1.2's databases of the 1.25 GHz grade come from one of the two
+results of the clock tree's mirroring step (`runs/r19_mirroring.rst`).
+Since ff6d247 the flow gives the other one, R16's, every time, and the
+grade's committed views and recorded figures are R16's, which R19 built
+again. Release 1.2's views of the grade stay as signed off above; the flow
+at later commits does not rebuild them.
 
 ## Release 1.1
 
@@ -211,32 +234,33 @@ A stage reruns when the content of any file that its script reads changes
 (`scripts/stage_inputs.py`). R14's one-grade `make signoff` took 1 h 59 min
 on eight threads, half of it in detailed routing and the ECO stage; R18's
 two-grade run took 3 h 49 min, the second grade's route waiting 50 min for
-the lock.
+the lock, and R19's 3 h 12 min. The clock tree stage runs in two sessions:
+`4_1_cts` builds and repairs the tree and saves it, and `4_cts` mirrors the
+cells on that saved database (`flow/stages/cts_mirror.tcl`).
 `scripts/grade_paths.tcl` sums up a database's setup paths by class. `make check-bad-inputs` shows each own
 check failing on a bad input. `python3 model/make_cases.py` rewrites the
 bench cases from the reference model.
 
 ## Open items
 
-- In R18's clean run, `sre_1g25_leak` failed `rebuilt` against the views
-  committed from R16, because R16's clock tree had been taken from a trial
-  whose result R18 did not repeat (0.1 µm of wire after legalization; what
-  differed lies outside the stage's stamp and was not found). The clock tree
-  stage run again on R18's placed database repeats R18's byte for byte.
-  The views committed since are R18's, and the release runs judge them.
-  So no single clean `make signoff` has yet ended with status 0 on both
-  grades: R18 is clean but ended with that one failed check, and its second
-  pass (R18b, Release 1.2 above) ran on R18's build folder. A clean run at a commit
-  whose committed views are R18's is still to be made.
-- The databases' hashes repeat only through the clock tree. R14, R17 and
-  R18 built the 1.125 GHz grade's global route from the same clock tree
-  database and gave three different hashes, while the DEF and route guides
-  written from R17's and R18's are byte-identical and every later netlist,
-  DEF, SPEF and figure is R14's. The global route stage orders some of the
-  database's internal data differently from run to run; we have not found
-  which step. So DR-16's hash comparison holds up to the clock tree, and
-  the later stages are compared by their written views
-  (`runs/r17_grade_regression.rst`, `runs/r18_release_1_2.rst`).
+- No clean `make signoff` has yet ended with status 0 on both grades. R18
+  and R19 were clean and each failed only `rebuilt` of `sre_1g25_leak`,
+  because the clock tree's mirroring step took a different one of its two
+  results than the run that wrote the committed views. The step now runs on
+  the saved tree and repeats (`runs/r19_mirroring.rst`); a clean run at a
+  commit with that fix is still to be made (about 3 h 15 min to 3 h 50 min).
+  R19b, which ended with status 0, reused R19's build folder.
+- The databases' hashes repeat only through the clock tree. R14, R17,
+  R18 and R19 built the 1.125 GHz grade's global route from the same clock
+  tree database and gave three different hashes (R19's equals R14's), while
+  the DEF and route guides written from R17's and R18's are byte-identical
+  and every later netlist, DEF, SPEF and figure is R14's. The global route
+  stage orders some of the database's internal data differently from run
+  to run, as the tree's mirroring step did; we have not found which step.
+  So DR-16's hash comparison holds up to the clock tree, and the later
+  stages are compared by their written views
+  (`runs/r17_grade_regression.rst`, `runs/r18_release_1_2.rst`,
+  `runs/r19_mirroring.rst`).
 - The flow's route, ECO and finish stages source the SDC before they read
   the extracted parasitics, so the register from whose clock arrival the
   port budgets count is chosen without wire parasitics. In the 1.25 GHz
@@ -254,7 +278,7 @@ bench cases from the reference model.
   on a database that fails setup it lets swapped paths fall to that worst
   (seen at 800 ps on R14's database, `runs/leak_slvt_trial.rst`). Both
   closed databases meet setup, so it does not bind them. The SLVT step took
-  6 of 38 candidates in R16 (6 again in R18), because the others lie on
+  6 of 38 candidates in R16 (6 again in R18 and R19), because the others lie on
   the paths that needed them.
 - The two grades' routes cannot run at once on this 48 GB machine (22 GB
   each), so `make signoff` serializes them with a lock, and the clean
@@ -268,7 +292,8 @@ bench cases from the reference model.
 - The capture branch is clocked late: its registers set the worst port
   register (32.8 ps after the mean at SS in R14), and its gate and tree
   levels are the cause; the 1.125 GHz hand-off margin is met by 1.6 ps. In
-  R18 the 1.25 GHz grade's worst port register lies 24.3 ps from the mean.
+  R19 (as in R16) the 1.25 GHz grade's worst port register lies 21.0 ps
+  from the mean.
 - The engines placed one north and three south of the lag unit, where the
   plan asked for two and two; each sits against the lag bus, so this was
   left as the placer chose.
