@@ -81,8 +81,8 @@ a two-flop synchronizer or is a qualified bus. In shift mode both clock pins
 carry the tester's 100 MHz clock and ``scan_en`` is 1. The tree inside the
 block is balanced to its registers' mean arrival, about 285 ps at SS and
 167 ps at FF on ``clk`` and 166 ps and 96 ps on ``csr_clk`` (views of run
-R13), and about 282 ps at SS on ``clk`` in the 1.25 GHz grade (runs R16 and
-R18).
+R13), and about 282 ps at SS on ``clk`` in the 1.25 GHz grade (runs R16,
+R18 and R19).
 The top balances its own tree to these insertion delays, which the timing
 models carry. The 1.25 GHz grade gives the front end 360 ps into the sample
 port and 320 ps out of the result bus, 45% and 40% of its period.

@@ -491,7 +491,9 @@ the 1.125 GHz grade only where a class fails:
 In run R16 every class of the grade met setup with at least 19 ps at
 placement and after routing, with 52 SLVT cells (0.1%), the port registers
 within 21.0 ps of their mean and the tree's insertion at 325 ps. The clean
-release build R18 gave +19.5 ps, 52 SLVT cells, 24.3 ps and 327 ps.
+release build R18 gave +19.5 ps, 52 SLVT cells, 24.3 ps and 327 ps, from
+the other result of the tree's mirroring step; R19, with R16's tree, gave
+R16's figures.
 
 Every setting of the grade is made in the grade's section of
 ``flow/sre/setup.tcl``, and the leakage ECO's swaps in ``flow/sre/leak.tcl``,
