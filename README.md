@@ -199,8 +199,8 @@ proves the placed netlist against the RTL (`size`, `equiv`, `rtl`), and runs
 `signoff run --early` on the globally placed database, and it tries the
 chain-end moves on every scan chain of the placed database
 (`make check-chain-end-moves`). `.ci/run` passed in a clean clone with an
-empty `HOME` at commits 9568ba5, 2f081b9 and d4d01bd, with both grades,
-in 15, 19 and 22 minutes (the last beside R18's routes).
+empty `HOME` at commits 9568ba5, 2f081b9, d4d01bd and 8df95b8, with both
+grades, in 15, 19, 22 and 10 minutes (the third beside R18's routes).
 
 `GRADE` selects the speed grade of every target below: `sre` (the default)
 or `sre_1g25`, whose databases lie in `build/sre_1g25/` and
