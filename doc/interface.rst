@@ -61,7 +61,8 @@ Bits                             Content
 Sample i is earlier than sample i+1, for i from 0 to 7. A record is 256 beats,
 and ``s_first`` is 1 on its first beat and 0 on the other 255.
 
-``s_ready`` is 1 only while a capture is open. A capture stores exactly one
+``s_ready`` is 1 exactly while a capture is open, from its opening until word
+255 is taken or an abort or core reset closes it. A capture stores exactly one
 record. Beats transferred before the first beat with ``s_first`` set are taken
 and discarded. The beat with ``s_first`` is written to word 0 of both capture
 memories, and each following beat to the next word. A beat with ``s_first``
@@ -113,13 +114,14 @@ sampled 0. The register port's reset clears the sampled request, so a request
 that is still high when that reset ends begins an access at the first edge
 after it. If the access begins at edge k, ``csr_ack`` is 1 from edge k+2 to
 edge k+3, and the host samples it at edge k+3, together with ``csr_rdata`` for
-a read. A write takes effect at edge k+3, so a register-port reset that hides
-the acknowledge also cancels the write, and the host's retry after the reset
-is its only effect. This latency is fixed, whatever the core is doing,
-including while the core is in reset, while a start is pending and while
-``res_ready`` is low. ``csr_rdata`` is 0 outside a read acknowledge, except in
-the first cycle of a register-port reset, when ``csr_ack`` is already forced to
-0 and ``csr_rdata`` may still hold a read word.
+a read. A read returns the registers as they stand after edge k+1. A write
+takes effect at edge k+3, so a register-port reset that hides the acknowledge
+also cancels the write, and the host's retry after the reset is its only
+effect. This latency is fixed, whatever the core is doing, including while the
+core is in reset, while a start is pending and while ``res_ready`` is low.
+``csr_rdata`` is 0 outside a read acknowledge, except in the first cycle of a
+register-port reset, when ``csr_ack`` is already forced to 0 and ``csr_rdata``
+may still hold a read word.
 
 Addresses are byte addresses of 32-bit registers. An address that is not in
 the table reads 0, and a write to it has no effect but is acknowledged.
@@ -158,6 +160,15 @@ follows the core's synchronized reset through a two-flop synchronizer, so it
 lags by up to three ``csr_clk`` cycles. ``BUSY``, ``START_PENDING`` and
 ``ABORT_PENDING`` lag the core by the same amount.
 
+``DONE`` and the result registers are written together, at the latest at the
+fourth rising ``csr_clk`` edge after the ``clk`` edge at which ``res_valid``
+rises with beat 0, whether the message is taken or not. They are also written
+if a core reset then cuts the message short, once ``rst_n`` falls one
+``csr_clk`` cycle or more after ``res_valid`` rose; after a sooner reset the
+result may or may not reach them. ``BUSY`` crosses separately and can read 0
+for one ``csr_clk`` cycle before ``DONE`` reads 1, so a host finds the end of a
+search with a result by ``DONE``.
+
 Start and abort
 ---------------
 
@@ -177,15 +188,20 @@ in the same write is refused and sets ``ERROR``.
 The core takes a start only when it is idle, meaning that no search runs and
 no result beat is waiting. A start written during a search is therefore held
 and served after the search's result has been sent. The core takes an abort at
-once. An abort ends a running search, closes an open capture, and drops a start
-that the core has not yet taken. An abort that arrives once beat 0 of the
-result has been presented does not stop the message, but it still drops a
-pending start. An abort with no search running only drops a pending start.
+once: within five ``clk`` cycles after the write takes effect, a running search
+ends and an open capture closes, and ``s_ready`` is 0 one cycle later. An abort
+also drops a start that the core has not yet taken. An abort that arrives once
+beat 0 of the result has been presented does not stop the message, but it
+still drops a pending start. An abort with no search running only drops a
+pending start.
 
 ================================================ ===================================================
 Case                                             Outcome
 ================================================ ===================================================
-start, then abort, both while the core is reset  no search (the abort drops the start)
+start, then abort, both while the core is reset  no search (the abort drops the start); an abort
+                                                 that takes effect in the last four ``clk``
+                                                 cycles of the core's reset may instead end a
+                                                 capture that has just opened, with no result
 abort, then start, while the abort is pending    the start is refused, ``ERROR`` is set
 start while the previous result is unsent        held, then served after the last beat is taken
 start while another start is pending             refused, ``ERROR`` is set
@@ -204,6 +220,9 @@ Resets
 two-flop synchronizer and resets its own domain synchronously, so a reset takes
 effect at the second rising edge of its clock after the pin falls, and ends at
 the second rising edge after the pin rises. The clock must run during reset.
+At power-up ``rst_n`` and ``csr_rst_n`` are held low together for at least five
+``csr_clk`` cycles, with both clocks running. Either may then be released
+first.
 
 While the core is in reset:
 
@@ -226,8 +245,9 @@ While the register port is in reset:
 - The start and abort request levels fall. A search in flight continues on the
   configuration that the core copied, and its result is still sent on the
   result bus.
-- A start still pending when ``csr_rst_n`` falls is either served or dropped,
-  depending on whether the core has already seen its request.
+- A start that the core has not taken when the falling request reaches it is
+  dropped, so a start waiting behind a search or an unsent result is dropped.
+  A start that the core takes in those cycles runs on its snapshot.
 - A result whose transfer to the register port was under way is copied into
   the result registers after the reset ends.
 

@@ -201,15 +201,18 @@ readout no longer needs the accumulators, so a pass costs 2,048 cycles plus a
 short gap. Only the last pass of a phase waits for the read-modify-write and
 the peak, because the next phase's frequencies depend on the peak.
 
-The throughput goal is at most 2,090 cycles per pass, counted from the start
-write to the last result beat of a search with B = 144 and R = 1. At E = 6 that
-allows 54,340 cycles for 26 passes, and at E = 4 it allows 79,420 cycles for 38
-passes. The capture takes 256 cycles at full rate and the passes 2,048 cycles
-of samples each, which leaves 42 cycles a pass for the start crossing, the gaps
-between passes, the two phase ends and the result message. The gap between two
-passes of a phase is 5 cycles and a phase end about 23. The workload run of the
-testbench prints ``FIGURE search_cycles`` and ``FIGURE search_passes``, and
-sign-off holds their ratio to the goal. The bench measured 78,276 cycles for 38
+The throughput goal is at most 2,090 cycles per pass, counted from the edge at
+which the start write takes effect to the last result beat of a search with
+B = 144 and R = 1, with the front end offering beat 0 of a record when
+``s_ready`` rises and ``res_ready`` held at 1. At E = 6 that allows 54,340
+cycles for 26 passes, and at E = 4 it allows 79,420 cycles for 38 passes. The
+capture takes 256 cycles at full rate and the passes 2,048 cycles of samples
+each, which leaves 42 cycles a pass for the start crossing, the gaps between
+passes, the two phase ends and the result message. The gap between two passes
+of a phase is E − 1 cycles on a phase's first record and 2E − 2 on later
+records (3 and 6 at E = 4). The workload run of the testbench prints
+``FIGURE search_cycles`` and ``FIGURE search_passes``, and sign-off holds
+their ratio to the goal. The bench measured 78,276 cycles for 38
 passes (2,060 a pass) at E = 4.
 
 Memories
